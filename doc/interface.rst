@@ -66,34 +66,34 @@ driven from a register on that edge.
 
 .. table:: fec_rx ports
 
-   ====================== ========= ===== =========== ==================================================
-   port                   direction width clock       function
-   ====================== ========= ===== =========== ==================================================
-   ``laneN_clk``          in        1     own         recovered clock of lane N (N = 0 to 3), 941 ps
-   ``laneN_rst_n``        in        1     async       reset of lane N, active low
-   ``laneN_rx_data``      in        200   laneN_clk   lane N stream bits
-   ``core_clk``           in        1     own         core clock, 941 ps
-   ``core_rst_n``         in        1     async       core reset, active low
-   ``mac_spec_valid``     out       1     core_clk    speculative beat valid
-   ``mac_spec_last``      out       1     core_clk    beat is the second of its codeword
-   ``mac_spec_data``      out       800   core_clk    speculative beat, as received
-   ``mac_chk_valid``      out       1     core_clk    checked beat valid
-   ``mac_chk_last``       out       1     core_clk    beat is the second of its codeword
-   ``mac_chk_corrected``  out       1     core_clk    codeword had 1 or 2 symbol errors, now corrected
-   ``mac_chk_uncorrectable`` out    1     core_clk    codeword could not be corrected
-   ``mac_chk_data``       out       800   core_clk    checked beat
-   ``ring_clk``           in        1     own         register ring clock, 5 ns
-   ``ring_rst_n``         in        1     async       ring reset, active low
-   ``ring_in_valid``      in        1     ring_clk    message on ``ring_in_data``
-   ``ring_in_data``       in        64    ring_clk    ring message from the west
-   ``ring_out_valid``     out       1     ring_clk    message on ``ring_out_data``
-   ``ring_out_data``      out       64    ring_clk    ring message to the east
-   ``port_id``            in        8     static      number of this port on the ring, tied
-   ``scan_enable``        in        1     static      scan shift
-   ``test_mode``          in        1     static      test mode, resets and clock gates under tester control
-   ``scan_in``            in        64    tester      scan chain inputs
-   ``scan_out``           out       64    tester      scan chain outputs
-   ====================== ========= ===== =========== ==================================================
+   ========================= ========= ===== =========== ==================================================
+   port                      direction width clock       function
+   ========================= ========= ===== =========== ==================================================
+   ``laneN_clk``             in        1     own         recovered clock of lane N (N = 0 to 3), 941 ps
+   ``laneN_rst_n``           in        1     async       reset of lane N, active low
+   ``laneN_rx_data``         in        200   laneN_clk   lane N stream bits
+   ``core_clk``              in        1     own         core clock, 941 ps
+   ``core_rst_n``            in        1     async       core reset, active low
+   ``mac_spec_valid``        out       1     core_clk    speculative beat valid
+   ``mac_spec_last``         out       1     core_clk    beat is the second of its codeword
+   ``mac_spec_data``         out       800   core_clk    speculative beat, as received
+   ``mac_chk_valid``         out       1     core_clk    checked beat valid
+   ``mac_chk_last``          out       1     core_clk    beat is the second of its codeword
+   ``mac_chk_corrected``     out       1     core_clk    codeword had 1 or 2 symbol errors, now corrected
+   ``mac_chk_uncorrectable`` out       1     core_clk    codeword could not be corrected
+   ``mac_chk_data``          out       800   core_clk    checked beat
+   ``ring_clk``              in        1     own         register ring clock, 5 ns
+   ``ring_rst_n``            in        1     async       ring reset, active low
+   ``ring_in_valid``         in        1     ring_clk    message on ``ring_in_data``
+   ``ring_in_data``          in        64    ring_clk    ring message from the west
+   ``ring_out_valid``        out       1     ring_clk    message on ``ring_out_data``
+   ``ring_out_data``         out       64    ring_clk    ring message to the east
+   ``port_id``               in        8     static      number of this port on the ring, tied
+   ``scan_enable``           in        1     static      scan shift
+   ``test_mode``             in        1     static      test mode, resets and clock gates under tester control
+   ``scan_in``               in        64    tester      scan chain inputs
+   ``scan_out``              out       64    tester      scan chain outputs
+   ========================= ========= ===== =========== ==================================================
 
 Scan chains 12k to 12k + 11 belong to lane partition k and chains 48 to 63 to
 the top. ``port_id``, ``scan_enable`` and ``test_mode`` must be held stable
@@ -153,13 +153,13 @@ the elastic buffer read register (edge 0).
 
 .. table:: latency in core cycles
 
-   ============================================= ======= =====
-   stream                                        edge    limit
-   ============================================= ======= =====
-   speculative beat                              3       5
-   checked first beat, from the last beat's edge 0 11    14
-   checked last beat, from the last beat's edge 0 12     14
-   ============================================= ======= =====
+   ================================================ ======= =====
+   stream                                           edge    limit
+   ================================================ ======= =====
+   speculative beat                                 3       5
+   checked first beat, from the last beat's edge 0  11      14
+   checked last beat, from the last beat's edge 0   12      14
+   ================================================ ======= =====
 
 5. Lane partition behaviour
 ===========================
@@ -258,7 +258,8 @@ While the ring domain is in reset, ``ring_in`` is ignored and
 -----------------------
 
 Every lane node has the registers below. Counters are 32 bits wide, wrap, and
-are cleared by their own domain's reset.
+are cleared by their own domain's reset. Bits that no field names read as 0
+and ignore writes.
 
 .. table:: lane node registers
 
@@ -268,7 +269,7 @@ are cleared by their own domain's reset.
    0x00    ``NODE_ID``      RO     ring   n/a      [11:4] ``port_id``, [3:0] node number
    0x01    ``CONTROL``      RW     ring   0x3      [2:0] ``miss_limit``, [8] ``hunt_hold``
    0x02    ``SCRATCH``      RW     ring   0x0      free for software
-   0x03    ``LANE_STATUS``  RO     lane   0x0      [0] locked, [15:8] bit offset
+   0x03    ``LANE_STATUS``  RO     lane   0x0      [0] locked, [15:8] ``rx_data`` bit where each word starts
    0x04    ``LOCK_LOSSES``  RO     lane   0x0      times the lock was lost
    0x05    ``EB_OVERFLOWS`` RO     lane   0x0      words dropped at a full buffer
    0x06    ``EB_STATUS``    RO     core   0x0      [3:0] words visible to the core, [4] lane up
@@ -305,8 +306,8 @@ cycle.
 =========
 
 Each clock domain has one active-low reset, and each can be asserted alone.
-The table below states what a reset of each domain alone does. The four
-streams are never stopped while a reset is asserted.
+The table below states what a reset of each domain alone does. The SerDes
+keeps delivering all four lanes while any reset is asserted.
 
 .. table:: reset of one domain
 
@@ -375,7 +376,11 @@ word is loaded into the read register at edge e and appears on ``core_data``
 with its tags and ``core_data_ok`` after edge e + 1. ``core_fill``,
 ``core_head_first`` and ``core_head_marker`` after edge n account for every
 pop at edges up to n - 1. A pop of an empty buffer returns
-``core_data_ok`` = 0 and moves nothing. The lane pairs each popped word that
+``core_data_ok`` = 0 and moves nothing. The top forms ``core_read`` in the
+cycle that follows edge n from that status and its own registers, with no
+register in between, so that a pop decided on the status after edge n takes
+place at edge n + 1. This keeps the deskew loop to one cycle, which the
+buffer depth needs. The lane pairs each popped word that
 carries ``first`` with the next popped word, and ``core_syndrome`` holds that
 codeword's partial syndromes in the same cycle as the second word on
 ``core_data``. The partial syndrome of lane k is
@@ -397,7 +402,7 @@ given below.
    counter read in the cycle the counter increments     the value is taken at one core or lane edge, and includes every
                                                         increment up to that edge
    ring request to a node that still holds one          forwarded unchanged (6.2)
-   ring access to a lane or core register in reset     answered at once with RESET (6.2)
+   ring access to a lane or core register in reset      answered at once with RESET (6.2)
    ring access while the ring is in reset               ignored, nothing is answered
    elastic buffer read and write of one entry           cannot meet; the lane writes only entries that the
                                                         synchronized read pointer shows free, and the core reads a
