@@ -1,0 +1,227 @@
+.. ===========================================================================
+.. design_review.rst    Findings of the plan reviews and their fixes
+.. ===========================================================================
+
+===========================
+Migmatite-FEC design review
+===========================
+
+1. Scope
+========
+
+The plan of the receiver was reviewed twice before design work. Each finding
+below is a fault shown with a concrete failing case. The fixes are carried
+into the Migmatite-FEC receiver specification and the Migmatite-FEC receiver
+interface datasheet. No covering run has been made yet, so no row is closed
+by a passing run.
+
+2. First review
+===============
+
+The findings of the first review are listed below. All ten are fixed.
+
+.. list-table:: first review
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Lane 0 leads lane 3 by 2.5 ns. Lane 3's head completes up to one word
+       later after alignment, its second word one more, synchronization takes
+       two to three and the deskew loop two. With 8 entries, lane 0's ninth
+       write lands in entry 0 before the head is read, against a need of
+       about 9.2 to 10.
+     - ``EB_DEPTH`` is derived cycle by cycle (Migmatite-FEC receiver
+       specification, section 6.3) and set to 10, the smallest value in the
+       range of 6 to 10 that holds 2.5 ns at 100 ppm in either direction.
+       The pointers use a one-bit-change code of 20 states, the wrap
+       included.
+     - Bench runs skew_fast and skew_slow at several phases, and skew_over
+       just past the limit, where loss of deskew is reported and no data is
+       corrupted.
+   * - R2
+     - high
+     - Choosing ``EB_DEPTH`` to come nearest a cell count picks 6 when
+       synthesis comes in high (about 380 instances an entry). Six entries
+       hold 0.94 ns of skew against 2.5 ns.
+     - The least depth is set by function. The size target is corrected from
+       measurement and is not reached by changing function.
+     - Bench runs skew_fast and skew_slow at the committed depth. The
+       measured partition size in the size table of the receiver
+       specification (section 11).
+   * - R3
+     - medium
+     - The top releases codeword N at a + 1 and reads head status that still
+       shows N's second word at a + 3, so N + 1 is released at a + 4. One
+       codeword leaves every three cycles (53 symbols a cycle) and the buffers
+       overflow.
+     - Each lane reports its fill level. The top subtracts the pop still in
+       flight and releases the next codeword as soon as all four lanes show
+       its first word, so codewords leave back to back.
+     - Bench run workload, whose ``FIGURE symbols_per_cycle`` must read 80.
+       Bench run skew_fast, with the lanes 100 ppm fast and no overflow.
+   * - R4
+     - high
+     - Four partitions of 97 um with 4 um channels span the full 400 um and
+       sit on the south edge. The 800 SerDes ports, the lane clocks, resets
+       and ring ports have no top-level site for the port buffer that the
+       electrical check needs, and no route.
+     - A strip of top-level rows along the south edge holds the port buffers.
+       Plain channels run at the west and east ends, the ring ports sit at the
+       ends of the top band, and the die grows at 5:1 to 420 x 84 um.
+     - Floorplan check (``scripts/check_floorplan``) for pin sides,
+       keep-outs and the strip. Sign-off of ``fec_rx``, electrical check.
+   * - R5
+     - medium
+     - The outline is sized from the first synthesis and the flops are
+       swapped to ``SDFH`` afterwards. 2,750 flops gain 0.073 um2 each
+       (200 um2), so an outline drawn at 58% places at 62.5% before the clock
+       tree, hold buffers and repair.
+     - The partition outline is sized from the netlist after the scan swap,
+       with the growth measured at the first placement, and the die is
+       redrawn around it.
+     - Floorplan check (``scripts/check_floorplan``), placed utilization of
+       each partition after scan insertion and after routing.
+   * - R6
+     - medium
+     - The MAC needs 40 ps of hold and the uncertainty adds 10 ps. At FF an
+       ``SDFH`` clock to output of 34.5 ps and a BUFx2 into 2 fF give 47 ps
+       with the early derate, so every MAC output misses hold. The top's
+       ports had no hold budget.
+     - The top's hold budget has an output line of 3%. The port buffer of
+       each MAC output is a delay cell, so one cell serves both purposes.
+     - Sign-off of ``fec_rx``, hold at FF and TT on ``mac_*``. Hold-buffer
+       report by cause.
+   * - R7
+     - medium
+     - Scan on ASAP7 needs about 0.28 hold buffers a flop. For 2,750 flops in
+       a partition that is 2.1% of cell area against a line of 1%, and 3.0%
+       at the top against 1%.
+     - The shift line is 2.5% in each partition and 3% at the top.
+     - Hold-buffer report by cause after the first routed pass. Scan shift
+       simulation through every chain.
+   * - R8
+     - high
+     - Lane 2 is reset alone with its write pointer at 6 (Gray 0101). The
+       reset takes it to 0000, two bits change at once, and the running core
+       side can sample 7, or a fill of 13 of 8, and read unwritten entries. A
+       core reset alone leaves a fill of 11. A ring read of lane 2 during its
+       reset waits or returns a torn value.
+     - A reset of either side clears the elastic buffer as a whole, because
+       each side sees the other's reset through its own reset synchronizer.
+       The read side reports the lane empty, reloads its pointer from the
+       synchronized write pointer, and the top deskews again before any
+       output is valid. A ring access to a domain in reset is answered at
+       once with RESET.
+     - Bench runs lane_reset, core_reset and ring_reset, each resetting one
+       domain alone in mid-traffic, with an access in the first cycle after
+       the reset ends.
+   * - R9
+     - medium
+     - After a core reset the SRAM read address trails the write address, so
+       for about 9 cycles the slices read entries that hold old beats, scan
+       data or nothing. Valid and last taken from the SRAM then raise
+       ``mac_chk_valid`` on stale beats or leave it unknown.
+     - Valid and last travel in a resettable flop pipeline beside the SRAM.
+       The SRAM carries only the codeword sequence number, which the slice
+       compares with the descriptor's.
+     - Bench run core_reset. Gate-level simulation from random and all-ones
+       starts. Four-state simulation, in which no control output is unknown
+       after reset.
+   * - R10
+     - medium
+     - Falling-edge read address copies swapped to the rising-edge ``SDFH``
+       launch on the SRAM's own edge and lose the half-cycle margin. A hop
+       from a rising to a falling flop in a chain copies its neighbour, so the
+       chain is one short. In shift the lane-to-core crossings become hold
+       paths with about 450 ps of tree difference.
+     - Falling-edge flops become ``SDFL``. A change of edge in a chain is
+       treated as a change of domain and gets a lockup latch. The crossing
+       exceptions of ``func`` also stand in ``shift``, because
+       ``scan_enable`` selects the scan input at every flop that they reach.
+     - Scan shift simulation through every chain, with each chain's length
+       checked. Sign-off, hold in ``shift``.
+
+The first review also worked through the following and found them sound: the
+shuffle, the lane weights and Horner step for roots alpha^0 to alpha^3, the
+closed-form cases (D is non-zero for every double error), both latency
+budgets, the half-cycle SRAM clocking, the synchronous resets of equal depth,
+and lockup latches on chain hops from lane to core.
+
+3. Second review
+================
+
+The cases of the second review are listed below with their status.
+
+.. list-table:: second review
+   :header-rows: 1
+   :widths: 5 8 24 30 18 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - The switch places 144 receivers on one register ring, and all of them
+       answer the same node addresses, so a request cannot select a port.
+     - ``fec_rx`` has a tied ``port_id`` input, and the number of each node
+       is {``port_id``, node}. Requests for another port are forwarded
+       unchanged.
+     - Bench run registers.
+     - fixed
+   * - C2
+     - high
+     - Deskew has no way out when the lanes lock on different markers, or
+       when one lane loses lock while the others hold marker heads.
+     - A held marker head is discarded when its buffer reaches 9 words. Loss
+       of lock or an overflow in any lane sends the top back to hunting,
+       which flushes all four lanes.
+     - Bench runs skew_over and relock.
+     - fixed
+   * - C3
+     - high
+     - A skew of 2.5 ns is 2.66 words, more than the two words of a
+       codeword, so a tag on each codeword's first word can align the lanes
+       one codeword apart.
+     - A separate ``marker`` tag marks the first word after each marker, and
+       deskew starts only when all four heads carry it.
+     - Bench run core_reset.
+     - fixed
+   * - C4
+     - high
+     - The worst-case buffer need is 10.16 entries against 10 (skew 2.66,
+       word phase 1, second word 1, synchronization 3, deskew loop 2, creep
+       0.5).
+     - A codeword is released once all four first words are visible, which
+       saves one entry, and one marker in 2049 words cuts the creep to about
+       0.2 word. That count left out the read pointer's return to the write
+       side (2 periods), so the release decision is also taken from the
+       lanes' registered status with no register of its own, which saves one
+       period. The need is then 9.86 of 10 entries (Migmatite-FEC receiver
+       specification, section 6.3).
+     - Bench runs skew_fast and skew_slow.
+     - fixed
+   * - C5
+     - medium
+     - A lane reset in the middle of a codeword leaves the top with part of
+       that codeword.
+     - A started codeword always completes with both beats, and is flagged
+       uncorrectable when any of its words was lost.
+     - Bench run lane_reset.
+     - fixed
+   * - C6
+     - medium
+     - The top's share of the drop limit (2.0%) leaves out the partitions'
+       current, which also flows through the top's grid.
+     - The partitions' power from the sustained workload must be added to
+       the top's drop analysis.
+     - Sign-off of ``fec_rx``, static IR drop with the partitions' current.
+     - open
