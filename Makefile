@@ -1,0 +1,204 @@
+# ============================================================================
+# Makefile    Build targets of the receiver strip
+# ============================================================================
+
+include tools/tools.mk
+
+THREADS     ?= 4
+BUILD       ?= build
+CONSTRAINTS ?= constraints
+SCAN_DIR    ?= flow/scan
+SIGNOFF     ?= signoff
+OPENROAD    ?= openroad
+SHELL       := /bin/bash
+
+export BUILD_DIR       = $(BUILD)
+export CONSTRAINTS_DIR = $(CONSTRAINTS)
+export SCAN_DIR
+export FLOW_HOME
+
+LANE  := $(BUILD)/fec_lane
+RX    := $(BUILD)/fec_rx
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the checksums of its inputs, so it is redone only when
+# their content changes, not their dates
+STAMPS := $(BUILD)/stamps
+stamp   = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+RTL      := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := flow/lib/setup.tcl flow/lib/views.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl
+
+LANE_SDC := $(CONSTRAINTS)/fec_lane.func.sdc
+RX_SDC   := $(CONSTRAINTS)/fec_rx.func.sdc
+LANE_SET := $(FLOW_LIB) flow/fec_lane/setup.tcl
+RX_SET   := $(FLOW_LIB) flow/fec_rx/setup.tcl $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-lane synth-rx
+synth-lane: $(LANE)/synth.v
+synth-rx: $(RX)/synth.v
+
+$(LANE)/synth.v: $(call stamp,$(RTL) tools/synth.tcl $(LANE_SDC))
+	$(call synth_run,fec_lane,$(LANE))
+
+$(RX)/synth.v: $(call stamp,$(RTL) tools/synth.tcl $(RX_SDC))
+	$(call synth_run,fec_rx,$(RX))
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-lane place-lane abstract-lane cts-lane route-lane eco-lane
+floorplan-lane: $(LANE)/floorplan.odb
+place-lane: $(LANE)/place.odb
+abstract-lane: $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib
+cts-lane: $(LANE)/cts.odb
+route-lane: $(LANE)/route.odb
+eco-lane: $(LANE)/eco.odb
+
+$(LANE)/floorplan.odb: $(call stamp,$(LANE_SET) flow/fec_lane/floorplan.tcl \
+    $(LANE)/synth.v $(LANE_SDC) $(SCAN_DIR)/swap.tcl)
+	$(call pnr_run,fec_lane,floorplan)
+
+$(LANE)/pdn.odb: $(call stamp,$(LANE_SET) flow/fec_lane/pdn.tcl $(LANE)/floorplan.odb)
+	$(call pnr_run,fec_lane,pdn)
+
+$(LANE)/place.odb: $(call stamp,$(LANE_SET) flow/fec_lane/place.tcl \
+    $(LANE)/pdn.odb $(LANE_SDC) $(SCAN_DIR)/stitch.tcl)
+	$(call pnr_run,fec_lane,place)
+
+$(LANE)/cts.odb: $(call stamp,$(LANE_SET) flow/fec_lane/cts.tcl $(LANE)/place.odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,cts)
+
+$(LANE)/route.odb: $(call stamp,$(LANE_SET) flow/fec_lane/route.tcl $(LANE)/cts.odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,route)
+
+$(LANE)/eco.odb: $(call stamp,$(LANE_SET) flow/fec_lane/eco.tcl $(LANE)/route.odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,eco)
+
+# The top is placed against views of the placed lane. Its clock tree needs
+# the lane's own tree in the views, so it is run with LANE_VIEW_STAGE=cts.
+LANE_VIEW_STAGE ?= place
+
+$(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib &: $(call stamp,$(LANE_SET) \
+    flow/fec_lane/abstract.tcl $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,abstract,.slow,CORNER=slow STAGE=$(LANE_VIEW_STAGE))
+
+$(LANE)/fec_lane.%.lib: $(call stamp,$(LANE_SET) flow/fec_lane/abstract.tcl \
+    $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,abstract,.$*,CORNER=$* STAGE=$(LANE_VIEW_STAGE))
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-rx place-rx cts-rx route-rx eco-rx
+floorplan-rx: $(RX)/floorplan.odb
+place-rx: $(RX)/place.odb
+cts-rx: $(RX)/cts.odb
+route-rx: $(RX)/route.odb
+eco-rx: $(RX)/eco.odb
+
+$(RX)/floorplan.odb: $(call stamp,$(RX_SET) flow/fec_rx/floorplan.tcl \
+    $(RX)/synth.v $(RX_SDC) $(SCAN_DIR)/swap.tcl)
+	$(call pnr_run,fec_rx,floorplan)
+
+$(RX)/pdn.odb: $(call stamp,$(RX_SET) flow/fec_rx/pdn.tcl $(RX)/floorplan.odb)
+	$(call pnr_run,fec_rx,pdn)
+
+$(RX)/place.odb: $(call stamp,$(RX_SET) flow/fec_rx/place.tcl \
+    $(RX)/pdn.odb $(RX_SDC) $(SCAN_DIR)/stitch.tcl)
+	$(call pnr_run,fec_rx,place)
+
+$(RX)/cts.odb: $(call stamp,$(RX_SET) flow/fec_rx/cts.tcl $(RX)/place.odb $(RX_SDC))
+	$(call pnr_run,fec_rx,cts)
+
+$(RX)/route.odb: $(call stamp,$(RX_SET) flow/fec_rx/route.tcl $(RX)/cts.odb $(RX_SDC))
+	$(call pnr_run,fec_rx,route)
+
+$(RX)/eco.odb: $(call stamp,$(RX_SET) flow/fec_rx/eco.tcl $(RX)/route.odb $(RX_SDC))
+	$(call pnr_run,fec_rx,eco)
+
+# The DEF of each stage is written with its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# ----------------------------------------------------------------------------
+# Checks on the placed levels
+# ----------------------------------------------------------------------------
+
+.PHONY: early early-lane early-rx early-rx-netlist
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-rx check-floorplan-bad
+early: early-lane early-rx
+
+early-lane: $(LANE)/place.def
+	$(SIGNOFF) run signoff/fec_lane.toml --early $<
+
+early-rx: $(RX)/place.def
+	$(SIGNOFF) run signoff/fec_rx.toml --early $<
+
+# The top before its layout, for runs that place the partition alone
+early-rx-netlist: $(RX)/synth.v
+	$(SIGNOFF) run signoff/fec_rx.toml --early $<
+
+check_floorplan = mkdir -p $(BUILD)/$(1)/logs && set -o pipefail && \
+  CHECK_LEVEL=$(1) CHECK_DEF=$(2) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+    scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan$(3).log
+
+check-floorplan: check-floorplan-lane check-floorplan-rx
+
+check-floorplan-lane: $(LANE)/place.def
+	@$(call check_floorplan,fec_lane,$<)
+
+check-floorplan-rx: $(RX)/place.def $(LANE)/fec_lane.lef
+	@$(call check_floorplan,fec_rx,$<)
+
+# A damaged copy of the placed lane must fail the check
+check-floorplan-bad: $(LANE)/place.def
+	@mkdir -p $(LANE)/logs
+	CHECK_LEVEL=fec_lane CHECK_DEF=$< BAD_DEF=$(LANE)/bad.def $(OPENROAD) -exit -no_splash \
+	  scripts/make_bad_floorplan.tcl > $(LANE)/logs/make_bad_floorplan.log 2>&1 \
+	  || { tail -n 20 $(LANE)/logs/make_bad_floorplan.log; exit 1; }
+	@if CHECK_LEVEL=fec_lane CHECK_DEF=$(LANE)/bad.def $(OPENROAD) -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan.bad.log 2>&1; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	@grep "^check_floorplan" $(LANE)/logs/check_floorplan.bad.log
+	@for item in utilization pin_side chains layers aspect; do \
+	  grep -q "FAIL $$item" $(LANE)/logs/check_floorplan.bad.log \
+	    || { echo "check_floorplan missed $$item"; exit 1; }; done
+	@echo "check_floorplan failed the damaged floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow through placement of the lane partition, its checks, and the
+# early sign-off of both levels
+.PHONY: ci
+ci: check-floorplan-lane check-floorplan-bad early-lane early-rx-netlist
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean FORCE
+FORCE:
+
+clean:
+	rm -rf $(LANE) $(RX) $(STAMPS)
+
+.DELETE_ON_ERROR:

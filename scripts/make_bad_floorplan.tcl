@@ -1,0 +1,44 @@
+# ============================================================================
+# make_bad_floorplan.tcl    Damaged copy of a placed lane for the check
+# ============================================================================
+
+set design $::env(CHECK_LEVEL)
+source [file join [file dirname [info script]] .. flow $design setup.tcl]
+
+read_lefs
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# SerDes bit 0 on the north edge
+set port "rx_data\[0\]"
+set x [microns [[[$block findBTerm $port] getBBox] xMin]]
+place_pin -pin_name $port -layer $pin_layer_ns -location [list $x [microns [$die yMax]]] -force_to_die_boundary
+
+# A ring output on M6, above the partition's routing layers
+set port ring_out_valid
+set y [microns [[[$block findBTerm $port] getBBox] yMin]]
+place_pin -pin_name $port -layer M6 -location [list [microns [$die xMax]] $y] -force_to_die_boundary
+
+# The upper third of the rows removed, so the cells crowd what is left
+set cut [expr {[$die yMin] + 2 * [$die dy] / 3}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] > $cut} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# The outline stretched north by half, off the strip's aspect
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 2}]]
+
+# One flop dropped from its chain
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    $scan_input disconnect
+    break
+  }
+}
+
+write_def $::env(BAD_DEF)
