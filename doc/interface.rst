@@ -246,7 +246,9 @@ that is not in the node's map, or a write to a read-only register, gets
 REFUSED and changes nothing. A read of a register of the lane or core domain
 while that domain is in reset gets RESET with data 0, at once and without a
 handshake, and so does one whose domain enters reset before its value is
-taken. Registers of the ring domain are always accessible. A write response
+taken. ``EB_STATUS`` counts as in reset while either its lane or the core is
+in reset, because the buffer is then cleared as a whole. Registers of the
+ring domain are always accessible. A write response
 carries the value written. A read of a lane or core register takes its value
 through a request and acknowledge handshake, and the response is ready within
 8 ring cycles.

@@ -27,7 +27,8 @@ module fec_eb_read #(
   output logic                core_head_first,
   output logic                core_head_marker,
   output logic                core_lane_up,
-  output logic                core_overflow
+  output logic                core_overflow,
+  output logic                buffer_reset
 );
 
   localparam int COUNT_BITS = $clog2(2 * EB_DEPTH);
@@ -123,6 +124,7 @@ module fec_eb_read #(
     end
   end
 
+  assign buffer_reset = core_srst | lane_reset_core;
   assign clearing    = core_srst | lane_reset_core | (clear_hold != 3'd0) | !lane_up_core;
   assign write_count = johnson_count(write_pointer_core);
   assign read_count  = johnson_count(read_pointer);

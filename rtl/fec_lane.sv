@@ -54,6 +54,7 @@ module fec_lane #(
   logic [199:0]        read_word;
   logic                read_first;
   logic                read_valid;
+  logic                buffer_reset;
 
   // Scan chains are stitched after placement
   assign scan_out    = '0;
@@ -140,7 +141,8 @@ module fec_lane #(
     .core_head_first  (core_head_first),
     .core_head_marker (core_head_marker),
     .core_lane_up     (core_lane_up),
-    .core_overflow    (core_overflow)
+    .core_overflow    (core_overflow),
+    .buffer_reset     (buffer_reset)
   );
 
   fec_partial_syndrome u_partial_syndrome (
@@ -174,7 +176,8 @@ module fec_lane #(
     .core_clk        (core_clk),
     .core_srst       (core_srst),
     .core_fill       (core_fill),
-    .core_lane_up    (core_lane_up)
+    .core_lane_up    (core_lane_up),
+    .core_buffer_reset (buffer_reset)
   );
 
 endmodule

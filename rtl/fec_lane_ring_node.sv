@@ -23,7 +23,8 @@ module fec_lane_ring_node
   input  logic        core_clk,
   input  logic        core_srst,
   input  logic [3:0]  core_fill,
-  input  logic        core_lane_up
+  input  logic        core_lane_up,
+  input  logic        core_buffer_reset
 );
 
   // Register map
@@ -218,7 +219,7 @@ module fec_lane_ring_node
     .aborted   (core_aborted),
     .value     (core_snapshot),
     .far_clk   (core_clk),
-    .far_rst   (core_srst),
+    .far_rst   (core_buffer_reset),
     .far_value ({core_lane_up, core_fill})
   );
 
