@@ -1,0 +1,111 @@
+{
+  "top": "fec_lane",
+  "files": [
+    "rtl/fec_gf_pkg.sv",
+    "rtl/fec_ring_pkg.sv",
+    "rtl/fec_aligner.sv",
+    "rtl/fec_clock_gate.sv",
+    "rtl/fec_eb_read.sv",
+    "rtl/fec_eb_write.sv",
+    "rtl/fec_lane.sv",
+    "rtl/fec_lane_ring_node.sv",
+    "rtl/fec_partial_syndrome.sv",
+    "rtl/fec_reset_sync.sv",
+    "rtl/fec_ring_station.sv",
+    "rtl/fec_snapshot.sv",
+    "rtl/fec_sync2.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_srst",
+      "active": "high",
+      "sync": true
+    },
+    {
+      "port": "ring_srst",
+      "active": "high",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fec_rx_tb",
+    "files": [
+      "rtl/fec_broadcast.sv",
+      "rtl/fec_decoder.sv",
+      "rtl/fec_decoder_position.sv",
+      "rtl/fec_deskew.sv",
+      "rtl/fec_gf_inverter.sv",
+      "rtl/fec_gf_multiplier.sv",
+      "rtl/fec_rx.sv",
+      "rtl/fec_rx_reset.sv",
+      "rtl/fec_rx_stream.sv",
+      "rtl/fec_slice.sv",
+      "rtl/fec_sram_64x64.sv",
+      "rtl/fec_syndrome_sum.sv",
+      "rtl/fec_top_ring_node.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/fec_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=skew_fast",
+      "+test=skew_slow",
+      "+test=skew_over",
+      "+test=relock",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fec_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fec_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# fec_rx.toml    Receiver strip sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/fec_rx.limits.toml"
+design  = "designs/fec_rx.json"
+patience = 4
+
+[files]
+synth = "build/fec_rx/synth.v"
+def   = "build/fec_rx/final.def"
+gds   = "build/fec_rx/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fec_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fec_rx.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads, and the shift-mode copies of the locked budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4
+
+[[timing.port]]
+name     = ["lane*_rx_data*"]
+modes    = ["shift"]
+input_ns = [0.060, 0.380]
+
+[[timing.port]]
+name      = ["mac_*"]
+modes     = ["shift"]
+output_ns = [-0.040, 0.425]
+
+[[timing.port]]
+name     = ["ring_in_*"]
+modes    = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between chain segments of different clocks or edges"
