@@ -34,3 +34,10 @@ pnr_run = mkdir -p $(BUILD)/$(1)/logs && \
 
 export SHIFT_MODELS := $(SYNTH) models --lib {lib} -o {output}
 export SHIFT_SIM    := $(SIM) sim -f {files} --top {top} -nospecify
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call equiv_run,LEVEL,NETLIST,WORK_DIR,SYNTH_DIR)
+equiv_run = tools/equiv/equiv.sh $(1) $(2) $(3) $(4)
