@@ -66,7 +66,8 @@ $(RX)/synth.v: $(call stamp,$(RTL) tools/synth.tcl $(RX_SDC))
 .PHONY: floorplan-lane place-lane abstract-lane cts-lane route-lane eco-lane
 floorplan-lane: $(LANE)/floorplan.odb
 place-lane: $(LANE)/place.odb
-abstract-lane: $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib
+abstract-lane: $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib $(LANE)/fec_lane.typical.lib \
+    $(LANE)/fec_lane.fast.lib
 cts-lane: $(LANE)/cts.odb
 route-lane: $(LANE)/route.odb
 eco-lane: $(LANE)/eco.odb
@@ -152,7 +153,7 @@ early-rx: $(RX)/place.def
 	$(SIGNOFF) run signoff/fec_rx.toml --early $<
 
 # The top before its layout, for runs that place the partition alone
-early-rx-netlist: $(RX)/synth.v
+early-rx-netlist: $(RX)/synth.v abstract-lane
 	$(SIGNOFF) run signoff/fec_rx.toml --early $<
 
 check_floorplan = mkdir -p $(BUILD)/$(1)/logs && set -o pipefail && \
@@ -186,10 +187,33 @@ check-floorplan-bad: $(LANE)/place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow through placement of the lane partition, its checks, and the
-# early sign-off of both levels
-.PHONY: ci
-ci: check-floorplan-lane check-floorplan-bad early-lane early-rx-netlist
+.PHONY: model-check function-lane function-rx equiv-lane shift-lane ci
+
+# Reference model self-test, and the committed cases against a fresh run
+model-check:
+	python3 -m unittest tests.test_model
+	python3 model/make_cases.py --check
+
+# Testbench on the RTL, with mutants, at each level
+function-lane:
+	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_lane.function
+
+function-rx:
+	$(SIGNOFF) run signoff/fec_rx.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_rx.function
+
+# The netlist that placement wrote, proved equal to the RTL
+equiv-lane: $(LANE)/place.def
+	$(call equiv_run,fec_lane,$(LANE)/place.v,$(LANE)/equiv,$(LANE))
+
+# Shift through every chain of the placed partition
+shift-lane: $(LANE)/place.def
+	python3 $(SCAN_DIR)/shift_check.py fec_lane $(LANE)/place.v $(LANE)/reports/scan_chains.rpt $(LANE)/shift
+
+# The testbench with mutants, the flow through placement of the lane
+# partition with its checks, equivalence, and the early sign-off of both
+# levels
+ci: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
+    equiv-lane shift-lane early-lane early-rx-netlist
 
 # ----------------------------------------------------------------------------
 # Housekeeping

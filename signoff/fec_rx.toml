@@ -96,3 +96,13 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between chain segments of different clocks or edges"
+
+# ----------------------------------------------------------------------------
+# Hardened lane partition, placed four times
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fec_lane"
+lef  = "build/fec_lane/fec_lane.lef"
+gds  = "build/fec_lane/final.gds"
+lib  = { slow = "build/fec_lane/fec_lane.slow.lib", typical = "build/fec_lane/fec_lane.typical.lib", fast = "build/fec_lane/fec_lane.fast.lib" }

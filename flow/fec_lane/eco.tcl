@@ -49,7 +49,7 @@ global_connect
 check_legal_placement [file join $report_dir eco.placement.rpt]
 check_supplies [file join $report_dir eco.supplies.rpt]
 save_stage eco
-write_verilog [file join $build_dir eco.v]
+write_verilog -remove_cells [list $tap_master] [file join $build_dir eco.v]
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir eco.spef]

@@ -47,4 +47,4 @@ estimate_parasitics -placement
 report_stage place
 
 save_stage place
-write_verilog [file join $build_dir place.v]
+write_verilog -remove_cells [list $tap_master] [file join $build_dir place.v]

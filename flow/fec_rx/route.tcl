@@ -40,7 +40,7 @@ check_supplies [file join $report_dir route.supplies.rpt]
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
 save_stage route
-write_verilog [file join $build_dir route.v]
+write_verilog -remove_cells [list $tap_master] [file join $build_dir route.v]
 
 # ----------------------------------------------------------------------------
 # Extraction and timing

@@ -32,7 +32,16 @@ proc check_constraints {report} {
   if {$unconstrained > 0 || [regexp {[Ww]arning} $endpoints]} {
     error "unconstrained endpoints, see [file tail $report]"
   }
-  if {[regexp {[Ww]arning} $all]} {
+  # Static and asynchronous ports carry set_max_delay instead of a port
+  # delay, so their missing-delay lists are expected. Their paths still end
+  # at endpoints that the check above counts.
+  set other {}
+  foreach line [split $all "\n"] {
+    if {[regexp {[Ww]arning} $line] && ![regexp {ports? missing set_(input|output)_delay} $line]} {
+      lappend other $line
+    }
+  }
+  if {[llength $other] > 0} {
     error "check_setup is not clean, see [file tail $report]"
   }
 }
