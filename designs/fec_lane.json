@@ -87,7 +87,9 @@
       "+test=lane_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=overrun",
+      "+test=offsets"
     ]
   },
   "spec": "doc/specification.rst",
