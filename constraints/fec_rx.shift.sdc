@@ -131,6 +131,16 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports port_id*]
 # port_id: static, no hold relation to any clock
 set_false_path -hold -from [get_ports port_id*]
 
+# The partitions' node number and reset pins are reached only from these
+# static and reset ports. A nominal arrival on the clock that samples them
+# makes those pins clocked endpoints, and the bounds above still set their
+# required times.
+set_input_delay 0 -clock ring_clk [get_ports port_id*]
+set_input_delay 0 -clock lane0_clk [get_ports lane0_rst_n]
+set_input_delay 0 -clock lane1_clk [get_ports lane1_rst_n]
+set_input_delay 0 -clock lane2_clk [get_ports lane2_rst_n]
+set_input_delay 0 -clock lane3_clk [get_ports lane3_rst_n]
+
 # ============================================================================
 # Scan ports, tester
 # ============================================================================
