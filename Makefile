@@ -183,6 +183,14 @@ check-floorplan-bad: $(LANE)/place.def
 	    || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@echo "check_floorplan failed the damaged floorplan, as it must"
 
+# The README's picture of the placed top
+.PHONY: image-rx
+image-rx: $(RX)/place.def $(LANE)/fec_lane.lef
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEVEL=fec_rx IMAGE_DEF=$< IMAGE_FILE=$(CURDIR)/doc/images/fec_rx_placed.png \
+	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(RX)/logs/layout_image.log 2>&1 \
+	  || { tail -n 20 $(RX)/logs/layout_image.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
