@@ -221,7 +221,8 @@ The cases of the second review are listed below with their status.
      - medium
      - The top's share of the drop limit (2.0%) leaves out the partitions'
        current, which also flows through the top's grid.
-     - The partitions' power from the sustained workload must be added to
-       the top's drop analysis.
-     - Sign-off of ``fec_rx``, static IR drop with the partitions' current.
-     - open
+     - The top's sign-off drop check adds to each partition instance the
+       power of that partition's own sign-off run on the sustained
+       workload, so the partitions' current is carried.
+     - Sign-off of ``fec_rx``, static IR drop, which has not run yet.
+     - handled by the drop check, not yet run

@@ -625,8 +625,10 @@ top, and the top's supply pins are its M7 straps.
 The static drop limit of 3% per rail is shared out because the drops of the
 two levels add. A partition may drop 1.0% and the top 2.0%, with 4 mW taken
 for each SRAM (52 mW in all). The top's drop analysis must carry the
-partitions' current as well as its own, with the partitions' power taken from
-the activity of the sustained workload run (section 13).
+partitions' current as well as its own. The sign-off drop check of the top
+adds to each hardened partition instance the power of that partition's own
+sign-off run, taken from the sustained workload, so the top's figure
+includes the partitions' current.
 
 9. Test structures
 ==================
@@ -805,7 +807,5 @@ No run has been made yet, and the measured figures are to be measured.
 
 The items below are not yet in place:
 
-* The top's static drop analysis does not yet include the partitions'
-  current (8.4).
 * The first cut of section 11 is to be re-derived from the measured area.
 * The release loop budget of 6.4 is to be confirmed by flat timing.
