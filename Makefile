@@ -15,6 +15,7 @@ SHELL       := /bin/bash
 export BUILD_DIR       = $(BUILD)
 export CONSTRAINTS_DIR = $(CONSTRAINTS)
 export SCAN_DIR
+FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 LANE  := $(BUILD)/fec_lane
