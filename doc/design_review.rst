@@ -184,7 +184,8 @@ The cases of the second review are listed below with their status.
      - A held marker head is discarded when its buffer reaches 9 words. Loss
        of lock or an overflow in any lane sends the top back to hunting,
        which flushes all four lanes.
-     - Bench runs skew_over and relock.
+     - Bench runs skew_over, relock, and lane_reset, in which the reset lane
+       locks on a later marker than the others.
      - fixed
    * - C3
      - high
@@ -193,7 +194,8 @@ The cases of the second review are listed below with their status.
        one codeword apart.
      - A separate ``marker`` tag marks the first word after each marker, and
        deskew starts only when all four heads carry it.
-     - Bench run core_reset.
+     - Bench runs skew_fast and skew_slow, which deskew again after a core
+       reset with 2.5 ns of lane skew, and core_reset.
      - fixed
    * - C4
      - high
