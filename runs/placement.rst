@@ -39,3 +39,7 @@ sign-off of the top passes its ``constrained`` and ``exceptions`` checks.
 
 The floorplan check passed all seven items at both levels. Its damaged copy
 of the placed partition failed five of seven, as it must.
+
+The early sign-off (run 6) then passed its lock, placement (taps),
+constrained, exceptions and sdc checks on both placed levels, from a clean
+checkout of commit 2e2a755, which reproduced the figures above exactly.
