@@ -692,8 +692,9 @@ each level.
 =====================
 
 The main sizes and margins are derived below. The first cut rests on the
-planned instance counts, and the measured column is filled from the runs once
-the first synthesis and placement exist. Figures that rest on the SRAM's
+planned instance counts. The measured column names the run of the run table
+that gave each figure, and items that need a clock tree, routing or flat
+timing are still to be measured. Figures that rest on the SRAM's
 typical-only Liberty are estimates.
 
 .. table:: sizes and margins
@@ -701,16 +702,16 @@ typical-only Liberty are estimates.
    ========================================================================= =============== =================
    item and derivation                                                       first cut       measured (run)
    ========================================================================= =============== =================
-   die width, 4 x 100 um of partitions, 3 x 4 um and 2 x 4 um of channels    420 um          to be measured
-   die height, 3 um strip, 48 um lane row, 33 um band                        84 um           to be measured
-   aspect ratio                                                              5.0 : 1         to be measured
-   partition outline                                                         100 x 48 um     to be measured
-   partition utilization                                                     58%             to be measured
-   partition cell area, 4,800 um2 at 58%                                     2,784 um2       to be measured
-   partition instances, about 0.14 um2 each                                  20,000          to be measured
-   top's own instances                                                       17,000          to be measured
-   SRAM row, 13 x 8.36 um                                                    108.7 um        to be measured
-   slice pitch, 420 um x 64 / 800                                            33.6 um         to be measured
+   die width, 4 x 100 um of partitions, 3 x 4 um and 2 x 4 um of channels    420 um          413.2 um (4)
+   die height, 3 um strip, 48 um lane row, 33 um band                        84 um           82.6 um (4)
+   aspect ratio                                                              5.0 : 1         5.001 : 1 (4)
+   partition outline                                                         100 x 48 um     97.6 x 44.0 um (3)
+   partition utilization                                                     58%             57.5%, 61.0% placed (3)
+   partition cell area, 4,800 um2 at 58%                                     2,784 um2       2,437 um2 placed (3)
+   partition instances, about 0.14 um2 each                                  20,000          12,338 synth. (1)
+   top's own instances                                                       17,000          16,256 synth. (2)
+   SRAM row, 13 x 8.36 um                                                    108.7 um        108.7 um (4)
+   slice pitch, 420 um x 64 / 800                                            33.6 um         33.1 um (4)
    band area left beside the SRAMs, 420 x 33 um less 13 x 8.36 x 28 um       10,817 um2      to be measured
    north pin pitch, 1,608 pins over 420 um                                   0.26 um         to be measured
    south pin pitch, 226 pins over a 100 um lane                              0.44 um         to be measured
@@ -720,7 +721,7 @@ typical-only Liberty are estimates.
    SRAM hold slack before clock to output, estimate (7.3)                    358 ps          to be measured
    SRAM half-cycle setup budget, estimate (7.3)                              338 ps          to be measured
    lane clock insertion at SS                                                150 ps          to be measured
-   scan chain length, partition and top                                      at most 400     to be measured
+   scan chain length, partition and top                                      at most 400     312 and 307 (3, 4)
    hold buffers, partition and top                                           8% and 10%      to be measured
    ========================================================================= =============== =================
 
@@ -745,34 +746,37 @@ outputs in ``tests/cases/``. The self-checking testbench drives the ports of
 12.2 Testbench runs
 -------------------
 
-The testbench runs are listed below. All runs scoreboard both MAC streams
-against the model.
+The testbench runs are listed below. Every run scoreboards both MAC streams
+against the reference model's cases, checks that a checked beat follows its
+speculative copy by exactly 9 core cycles, and ends with a watchdog.
 
 .. table:: testbench runs
 
    ============= ==============================================================================================
    run           checks
    ============= ==============================================================================================
-   workload      Sustained back-to-back traffic with random errors. Reports ``FIGURE symbols_per_cycle``, which
-                 must read 80 while all lanes hold a codeword, and records the activity for power.
-   errors        The generated cases: no error, one and two errors in both beats and across slice boundaries,
-                 three or more errors, flags, counters and ``bypass``.
-   skew_fast     2.5 ns of lane skew at several phases, lanes 100 ppm fast. No overflow and no loss of deskew.
+   workload      The mixed case back to back. Reports ``FIGURE symbols_per_cycle`` over 1,200 core cycles
+                 without a marker, which must read 80, and gives the activity for power.
+   errors        The cases with no error, one, two, three and four to eight errors, in data and parity: every
+                 data bit of both streams and both flags.
+   skew_fast     2.5 ns of skew from the first lane to the last, lanes 100 ppm fast, several lane phases, and a
+                 second deskew after a core reset. ``EB_OVERFLOWS`` and ``DESKEW_LOSSES`` must read 0.
    skew_slow     The same with the lanes 100 ppm slow.
-   skew_over     Skew past the limit and lanes locked on different markers. ``DESKEW_TIMEOUTS`` counts, the
-                 top hunts again, and no codeword is delivered wrongly flagged.
-   relock        One lane loses lock through missed markers. Deskew is lost and counted, all four lanes are
-                 flushed, a cut codeword is flagged uncorrectable, and the lanes relock and deskew.
-   lane_reset    Each lane reset alone in mid-traffic and mid-codeword. The started codeword completes and is
-                 flagged, lane reads get RESET, and a word and a ring access in the first cycle after release.
-   core_reset    Core reset alone in mid-traffic. Both streams invalid at once, no stale ``mac_chk_valid``, and
-                 a new deskew on the ``marker`` tag with the lanes skewed by more than one codeword. An access
-                 in the first cycle after release.
-   ring_reset    Ring reset alone in mid-traffic. ``CONTROL`` and ``SCRATCH`` return to reset values, held
-                 requests are dropped, the streams continue, and an access in the first ring cycle after
-                 release.
-   registers     All registers of the five nodes: reset values, access, REFUSED, requests for another
-                 ``port_id`` forwarded, a request to a busy node forwarded, counter reads.
+   skew_over     12 ns of skew, past what the buffers hold. The top never runs, ``DESKEW_TIMEOUTS`` counts,
+                 and no wrong beat is delivered.
+   relock        Corrupted markers on one lane: the lock is lost and counted, the lane relocks when they
+                 return, and traffic resumes. ``miss_limit`` 2 and 0 are exercised.
+   lane_reset    One lane reset alone in mid-traffic. Its lane and buffer registers read RESET meanwhile, a
+                 ring read in the first cycle after release is answered, and a cut codeword is flagged.
+   core_reset    The core reset alone in mid-traffic. Both streams are invalid from the first core edge, the
+                 counters clear, core reads get RESET, and traffic resumes after a new deskew.
+   ring_reset    The ring reset alone. Traffic continues, ``CONTROL`` and ``SCRATCH`` return to their reset
+                 values, and a request at the fourth ring edge after release is answered.
+   registers     Every register of the five nodes, ``port_id`` in ``NODE_ID``, REFUSED, requests for another
+                 port and to a busy node forwarded, counters against the traffic, ``bypass`` and ``hunt_hold``.
+   overrun       Lanes 1% fast, far past the rate slack. Overflows are counted, deskew is lost and regained,
+                 and no wrong beat is delivered.
+   offsets       All four lanes reset three times with new bit offsets, twelve more offsets in all.
    ============= ==============================================================================================
 
 12.3 Further checks
@@ -782,8 +786,8 @@ The following checks complete the plan:
 
 * Coverage from RTL freeze, and mutants from the first landing whose
   testbench passes. A surviving mutant gets a better test.
-* Gate-level simulation of the workload, lane_reset and core_reset runs on the
-  synthesized netlists, starting from random and from all-ones flop states.
+* Gate-level simulation of every testbench run on the synthesized and final
+  netlists, starting from random and from all-ones flop states.
 * Scan shift simulation through every chain, which checks each chain's
   length and data in ``shift`` mode.
 * A short four-state simulation from an unknown state, in which no control
@@ -800,7 +804,7 @@ The following checks complete the plan:
   (``scripts/check_floorplan``) for the targets that sign-off does not
   measure.
 
-No run has been made yet, and the measured figures are to be measured.
+The run table gives what has run so far and where each figure comes from.
 
 13. Open items
 ==============
