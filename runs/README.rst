@@ -22,6 +22,7 @@ that decided something follows the table in its own file.
    4   fec_rx            place    90d4db2   +41.2    0        +16.0    n/a      n/a   3,755        placement.rst
    5   both              function 90d4db2   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    6   both              early    2e2a755   n/a      n/a      n/a      n/a      n/a   n/a          placement.rst
+   7   fec_lane          mutants  8794640   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis

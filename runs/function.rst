@@ -36,3 +36,30 @@ single bit offset, one term of the partial syndrome that may cancel between
 the two words of a codeword, and the lane reset's immediate effect on
 ``core_lane_up``. The miss stands in signoff/pending until the testbench
 catches more of them.
+
+A second run (run 7, commit 8794640) followed stronger checks in four runs:
+the offsets run now locks every lane at all 200 bit offsets and cuts
+lane-node reads with lane resets at set times, registers holds a lane in
+``hunt_hold`` across two markers, and core_reset and lane_reset cut buffer
+and counter reads with their resets. The partition's mutant check then
+caught 26 of 30 over all modules and 16 of 20 in control logic, and the
+pending row was removed. The margin is none: one more survivor would fail
+the bar.
+
+Four survivors remain, each compared cycle by cycle at every port against
+the unmutated design:
+
+* One XOR term of the partial syndrome for root 0. Both words of a codeword
+  pass the same term, so the error cancels in T_0. No port of ``fec_rx``
+  shows it.
+* The lane-domain read handshake's launch stuck on. Reads of lane registers
+  answer two ring cycles later (11 instead of 9), inside the datasheet's
+  allowance of 8 cycles beyond a ring-domain read.
+* The core-domain read handshake's launch stuck on. No port difference was
+  found in 180 cut reads.
+* ``core_lane_up`` not dropped at once by a lane reset. It drops a few
+  cycles later with the lane's lock, and no port shows the difference.
+
+These stand as known weaknesses of the testbench. The first is an
+equivalent mutant at the ports of ``fec_rx``.
+
