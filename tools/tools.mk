@@ -41,3 +41,9 @@ export SHIFT_SIM    := $(SIM) sim -f {files} --top {top} -nospecify
 
 # $(call equiv_run,LEVEL,NETLIST,WORK_DIR,SYNTH_DIR)
 equiv_run = tools/equiv/equiv.sh $(1) $(2) $(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+export FOUR_STATE_SIM := $(SIM) sim -f {files} --top {top} --seed {seed}
