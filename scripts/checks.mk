@@ -1,0 +1,113 @@
+# ============================================================================
+# checks.mk    Own sign-off checks and their failing cases
+# ============================================================================
+
+CHECKS       ?= $(BUILD)/checks
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+STA          ?= sta
+PYTHON       ?= python3
+
+# A check that runs past this many seconds fails
+CHECK_TIME_LIMIT ?= 3600
+
+# Netlists and parasitics of the sign-off runs of both levels. CORNER in a
+# parasitics path stands for SS, TT or FF.
+FLAT_TOP_NETLIST  ?= $(SIGNOFF_RUNS)/fec_rx/layout/final.v
+FLAT_LANE_NETLIST ?= $(SIGNOFF_RUNS)/fec_lane/layout/final.v
+FLAT_TOP_SPEF     ?= $(SIGNOFF_RUNS)/fec_rx/parasitics/CORNER.spef
+FLAT_LANE_SPEF    ?= $(SIGNOFF_RUNS)/fec_lane/parasitics/CORNER.spef
+export FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF
+
+LANE_DEF ?= $(LANE)/final.def
+RX_DEF   ?= $(RX)/final.def
+
+# $(call own_check,COMMAND,LOG) shows the end of the log, which holds the
+# table and the verdict, and keeps the command's status
+own_check = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; status=$$?; \
+  grep -v -E '^(Warning|\[WARNING|\[INFO)' $(2) | tail -n 60; exit $$status; }
+
+# $(call expect_failure,NAME,COMMAND,LOG) passes only if the check fails
+expect_failure = mkdir -p $(dir $(3)) && \
+  if $(2) > $(3) 2>&1; then echo "$(1) passed a bad input"; exit 1; fi; \
+  grep -E '^FAIL ' $(3) || { echo "$(1) stopped without a verdict, see $(3)"; exit 1; }; \
+  echo "$(1) failed the bad input, as it must"
+
+.PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx vt-mix four-state
+.PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+
+signoff-scripts: flat-timing clock-tree hold-buffers vt-mix four-state
+signoff-scripts-bad: flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock trees through the hierarchy
+# ----------------------------------------------------------------------------
+
+flat-timing:
+	@$(call own_check,FLAT_REPORTS=$(CHECKS)/flat_timing $(STA) -no_splash -exit scripts/flat_timing.tcl,$(CHECKS)/flat_timing.log)
+
+clock-tree:
+	@$(call own_check,timeout $(CHECK_TIME_LIMIT) $(STA) -no_splash -threads 4 -exit scripts/clock_tree_report.tcl,$(CHECKS)/clock_tree.log)
+
+# The lane's parasitics with every capacitance 30 times larger slow its
+# paths and its clock trees past their targets. The bad inputs are made
+# from whatever layout is there, which no check rebuilds.
+BAD := $(CHECKS)/bad
+
+bad-lane-spef:
+	@mkdir -p $(BAD)
+	awk '/^\*D_NET/ { $$3 = $$3 * 30 } /^\*CAP/ { cap = 1; print; next } /^\*(RES|END|CONN)/ { cap = 0 } \
+	  cap && NF >= 3 { $$NF = $$NF * 30 } { print }' $(subst CORNER,SS,$(FLAT_LANE_SPEF)) > $(BAD)/fec_lane.SS.spef
+
+flat-timing-bad: bad-lane-spef
+	@$(call expect_failure,flat_timing,FLAT_LANE_SPEF=$(BAD)/fec_lane.SS.spef FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_REPORTS=$(BAD)/flat_timing $(STA) -no_splash -threads 4 -exit scripts/flat_timing.tcl,$(BAD)/flat_timing.log)
+
+clock-tree-bad: bad-lane-spef
+	@$(call expect_failure,clock_tree_report,FLAT_LANE_SPEF=$(BAD)/fec_lane.SS.spef \
+	  $(STA) -no_splash -threads 4 -exit scripts/clock_tree_report.tcl,$(BAD)/clock_tree.log)
+
+# ----------------------------------------------------------------------------
+# Hold buffers and threshold voltage
+# ----------------------------------------------------------------------------
+
+hold_buffers = HOLD_LEVEL=$(1) HOLD_DEF=$(2) timeout $(CHECK_TIME_LIMIT) $(OPENROAD) -no_splash -exit scripts/hold_buffers.tcl
+
+hold-buffers: hold-buffers-lane hold-buffers-rx
+
+hold-buffers-lane:
+	@$(call own_check,$(call hold_buffers,fec_lane,$(LANE_DEF)),$(CHECKS)/hold_buffers.fec_lane.log)
+
+hold-buffers-rx:
+	@$(call own_check,$(call hold_buffers,fec_rx,$(RX_DEF)),$(CHECKS)/hold_buffers.fec_rx.log)
+
+# Every hold buffer of the lane turned into the largest buffer
+hold-buffers-bad:
+	@mkdir -p $(BAD)
+	sed -E 's/^(\s*- hold[0-9]+ )(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_/\1BUFx24_ASAP7_75t_/' $(LANE_DEF) > $(BAD)/fec_lane.hold.def
+	@! cmp -s $(LANE_DEF) $(BAD)/fec_lane.hold.def || { echo "no hold buffer in $(LANE_DEF)"; exit 1; }
+	@$(call expect_failure,hold_buffers,$(call hold_buffers,fec_lane,$(BAD)/fec_lane.hold.def),$(BAD)/hold_buffers.log)
+
+vt-mix:
+	@$(call own_check,$(PYTHON) scripts/vt_mix.py fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF),$(CHECKS)/vt_mix.log)
+
+# Every LVT cell of the lane turned into its SLVT twin
+vt-mix-bad:
+	@mkdir -p $(BAD)
+	sed -E 's/^(\s*- \S+ \S+_ASAP7_75t_)L /\1SL /' $(LANE_DEF) > $(BAD)/fec_lane.slvt.def
+	@! cmp -s $(LANE_DEF) $(BAD)/fec_lane.slvt.def || { echo "no LVT cell in $(LANE_DEF)"; exit 1; }
+	@$(call expect_failure,vt_mix,$(PYTHON) scripts/vt_mix.py fec_lane=$(BAD)/fec_lane.slvt.def,$(BAD)/vt_mix.log)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the RTL
+# ----------------------------------------------------------------------------
+
+four-state:
+	@$(call own_check,$(PYTHON) scripts/four_state/run_four_state.py $(CHECKS)/four_state,$(CHECKS)/four_state.log)
+
+# The checked stream's valid pipeline without its reset
+four-state-bad:
+	@mkdir -p $(BAD)
+	sed "/^      chk_valid <= '0;$$/d" rtl/fec_rx_stream.sv > $(BAD)/fec_rx_stream.sv
+	@! cmp -s rtl/fec_rx_stream.sv $(BAD)/fec_rx_stream.sv || { echo "no reset line removed from rtl/fec_rx_stream.sv"; exit 1; }
+	@$(call expect_failure,four_state,$(PYTHON) scripts/four_state/run_four_state.py $(BAD)/four_state \
+	  --replace rtl/fec_rx_stream.sv=$(BAD)/fec_rx_stream.sv,$(BAD)/four_state.log)
