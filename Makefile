@@ -41,12 +41,37 @@ $(STAMPS)/%.md5: % FORCE
 # ----------------------------------------------------------------------------
 
 RTL      := $(sort $(wildcard rtl/*.sv))
-FLOW_LIB := flow/lib/setup.tcl flow/lib/views.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/views.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl \
+            flow/lib/clocks.tcl
 
 LANE_SDC := $(CONSTRAINTS)/fec_lane.func.sdc
 RX_SDC   := $(CONSTRAINTS)/fec_rx.func.sdc
 LANE_SET := $(FLOW_LIB) flow/fec_lane/setup.tcl
-RX_SET   := $(FLOW_LIB) flow/fec_rx/setup.tcl $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib
+RX_SET   := $(FLOW_LIB) flow/fec_rx/setup.tcl $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib \
+            $(LANE)/fec_lane.fast.lib
+
+# ----------------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------------
+
+# The routed DEF is streamed with the platform's layer map, and every cell
+# takes its layout from the GDS files given, the kit's first. The SRAM has
+# no layout and stays an empty cell.
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+KIT_LEF   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS   := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+SRAM_LEF  := $(PLATFORM)/lef/fakeregfile_64x64.lef
+LANE_GDS  := --lef $(KIT_LEF) --gds $(KIT_GDS)
+RX_GDS    := --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/fec_lane.lef --gds $(KIT_GDS) $(LANE)/final.gds \
+             --allow-empty '^fakeregfile_64x64$$'
+
+# $(call merge_gds,LEVEL,OPTIONS)
+merge_gds = python3 scripts/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) \
+  --tech $(PLATFORM)/KLayout/asap7.lyt $(2) --output $(BUILD)/$(1)/final.gds \
+  > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,14 +91,15 @@ $(RX)/synth.v: $(call stamp,$(RTL) tools/synth.tcl $(RX_SDC))
 # Lane partition
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan-lane place-lane abstract-lane cts-lane route-lane eco-lane
+.PHONY: floorplan-lane place-lane abstract-lane cts-lane route-lane final-lane gds-lane
 floorplan-lane: $(LANE)/floorplan.odb
 place-lane: $(LANE)/place.odb
 abstract-lane: $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib $(LANE)/fec_lane.typical.lib \
     $(LANE)/fec_lane.fast.lib
 cts-lane: $(LANE)/cts.odb
 route-lane: $(LANE)/route.odb
-eco-lane: $(LANE)/eco.odb
+final-lane: $(LANE)/final.odb
+gds-lane: $(LANE)/final.gds
 
 $(LANE)/floorplan.odb: $(call stamp,$(LANE_SET) flow/fec_lane/floorplan.tcl \
     $(LANE)/synth.v $(LANE_SDC) $(SCAN_DIR)/swap.tcl)
@@ -92,12 +118,16 @@ $(LANE)/cts.odb: $(call stamp,$(LANE_SET) flow/fec_lane/cts.tcl $(LANE)/place.od
 $(LANE)/route.odb: $(call stamp,$(LANE_SET) flow/fec_lane/route.tcl $(LANE)/cts.odb $(LANE_SDC))
 	$(call pnr_run,fec_lane,route)
 
-$(LANE)/eco.odb: $(call stamp,$(LANE_SET) flow/fec_lane/eco.tcl $(LANE)/route.odb $(LANE_SDC))
-	$(call pnr_run,fec_lane,eco)
+$(LANE)/final.odb: $(call stamp,$(LANE_SET) flow/fec_lane/final.tcl $(LANE)/route.odb $(LANE_SDC))
+	$(call pnr_run,fec_lane,final)
 
-# The top is placed against views of the placed lane. Its clock tree needs
-# the lane's own tree in the views, so it is run with LANE_VIEW_STAGE=cts.
-LANE_VIEW_STAGE ?= place
+$(LANE)/final.gds: $(call stamp,scripts/merge_gds.py $(LANE)/final.odb)
+	$(call merge_gds,fec_lane,$(LANE_GDS))
+
+# The top is placed and timed against views of the routed lane, whose
+# timing model carries the lane's clock latencies that the top's tree
+# balances. LANE_VIEW_STAGE=place gives early views for trials.
+LANE_VIEW_STAGE ?= final
 
 $(LANE)/fec_lane.lef $(LANE)/fec_lane.slow.lib &: $(call stamp,$(LANE_SET) \
     flow/fec_lane/abstract.tcl $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC))
@@ -111,12 +141,13 @@ $(LANE)/fec_lane.%.lib: $(call stamp,$(LANE_SET) flow/fec_lane/abstract.tcl \
 # Top level
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan-rx place-rx cts-rx route-rx eco-rx
+.PHONY: floorplan-rx place-rx cts-rx route-rx final-rx gds-rx
 floorplan-rx: $(RX)/floorplan.odb
 place-rx: $(RX)/place.odb
 cts-rx: $(RX)/cts.odb
 route-rx: $(RX)/route.odb
-eco-rx: $(RX)/eco.odb
+final-rx: $(RX)/final.odb
+gds-rx: $(RX)/final.gds
 
 $(RX)/floorplan.odb: $(call stamp,$(RX_SET) flow/fec_rx/floorplan.tcl \
     $(RX)/synth.v $(RX_SDC) $(SCAN_DIR)/swap.tcl)
@@ -135,8 +166,11 @@ $(RX)/cts.odb: $(call stamp,$(RX_SET) flow/fec_rx/cts.tcl $(RX)/place.odb $(RX_S
 $(RX)/route.odb: $(call stamp,$(RX_SET) flow/fec_rx/route.tcl $(RX)/cts.odb $(RX_SDC))
 	$(call pnr_run,fec_rx,route)
 
-$(RX)/eco.odb: $(call stamp,$(RX_SET) flow/fec_rx/eco.tcl $(RX)/route.odb $(RX_SDC))
-	$(call pnr_run,fec_rx,eco)
+$(RX)/final.odb: $(call stamp,$(RX_SET) flow/fec_rx/final.tcl $(RX)/route.odb $(RX_SDC))
+	$(call pnr_run,fec_rx,final)
+
+$(RX)/final.gds: $(call stamp,scripts/merge_gds.py $(RX)/final.odb $(LANE)/final.gds)
+	$(call merge_gds,fec_rx,$(RX_GDS))
 
 # The DEF of each stage is written with its database
 $(BUILD)/%.def: $(BUILD)/%.odb ;
@@ -193,6 +227,23 @@ image-rx: $(RX)/place.def $(LANE)/fec_lane.lef
 	QT_QPA_PLATFORM=offscreen IMAGE_LEVEL=fec_rx IMAGE_DEF=$< IMAGE_FILE=$(CURDIR)/doc/images/fec_rx_placed.png \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(RX)/logs/layout_image.log 2>&1 \
 	  || { tail -n 20 $(RX)/logs/layout_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, then a whole run of each, the lane first since the
+# top's levels check reads its verdict. The top is run whatever the lane's
+# verdict, and the target fails if either fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: gds-lane abstract-lane gds-rx
+	@status=0; \
+	$(SIGNOFF) run signoff/fec_lane.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fec_rx.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

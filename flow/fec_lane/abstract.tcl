@@ -26,7 +26,11 @@ if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 set_wire_values
-estimate_parasitics -placement
+if {$stage in {route final}} {
+  read_spef [file join $build_dir $stage.spef]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner [file join $build_dir $design.$corner.lib]
 if {$corner eq "slow"} {

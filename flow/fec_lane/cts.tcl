@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage place
+open_stage place $repair_corners
 read_constraints $sdc_func
 set_wire_values
 set_dont_use $dont_use_cells
@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps -hold_missed_only
 detailed_placement
 global_connect
 
@@ -43,5 +43,6 @@ check_supplies [file join $report_dir cts.supplies.rpt]
 estimate_parasitics -placement
 report_stage cts
 report_clock_skew > [file join $report_dir cts.skew.rpt]
+report_clock_latencies [file join $report_dir cts.latency.rpt]
 
 save_stage cts

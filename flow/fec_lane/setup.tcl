@@ -63,4 +63,10 @@ set chain_count        12
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_max_skew_ps    40
-set hold_margin_ps     10
+set hold_margin_ps     0
+
+# Sign-off extracts the routed wires afresh and has read hold up to 1 ps
+# worse than the router's own extraction, so the repair on extracted wires
+# aims 2 ps past zero. The clock tree and global routes get no margin.
+set route_hold_ps      0
+set eco_hold_ps        2

@@ -4,19 +4,20 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage place
+open_stage place $repair_corners
 read_constraints $sdc_func
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+set block [ord::get_db_block]
+
 # ----------------------------------------------------------------------------
-# Clock trees
+# Lane clock ports
 # ----------------------------------------------------------------------------
 
 # A lane clock port feeds one partition pin, where the tree builder adds
 # nothing, so it gets a port buffer in the south strip
-set block [ord::get_db_block]
 foreach instance $lane_instances {
   set net [[[$block findInst $instance] findITerm lane_clk] getNet]
   if {[llength [$net getBTerms]] == 1} {
@@ -24,7 +25,97 @@ foreach instance $lane_instances {
   }
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the slice registers. Their pins are taken off the core clock
+# here and hung on the register tree once it is built. The write clock
+# inverter that synthesis shared between all 13 macros goes with them.
+set srams {}
+set write_inverters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  lappend srams $inst
+  set write_net [[$inst findITerm wclk] getNet]
+  set driver [[$write_net getFirstOutput] getInst]
+  if {![string match INV* [[$driver getMaster] getName]]} {
+    error "[$inst getName]/wclk is driven by [[$driver getMaster] getName], not an inverter"
+  }
+  if {[lsearch -exact $write_inverters $driver] < 0} {
+    lappend write_inverters $driver
+  }
+  [$inst findITerm rclk] disconnect
+  [$inst findITerm wclk] disconnect
+}
+foreach inverter $write_inverters {
+  set output [[$inverter findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1} {
+    error "write clock inverter [$inverter getName] drives more than the SRAMs"
+  }
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $output
+}
+puts "SRAM clock pins taken off the tree: [llength $srams] macros, [llength $write_inverters] shared inverters removed"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The lanes' timing models give their internal core and ring latencies,
+# which the tree builder takes as insertion delay at the partition pins
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew_ps
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM takes its read clock from the leaf net of the nearest rising-edge
+# slice register, and its write clock from an inverter of its own beside
+# its pins, on the same leaf
+set inverter_master [[ord::get_db] findMaster $sram_inverter]
+foreach sram $srams {
+  set pin_box [[$sram findITerm rclk] getBBox]
+  set best {}
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lindex [clock_source $clock_net] 0] ne "core_clk"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $clock_net
+    }
+  }
+  if {$best eq ""} {
+    error "no core clock leaf near [$sram getName]"
+  }
+  [$sram findITerm rclk] connect $best
+
+  set name [string map {. _} [$sram getName]]
+  set inverter [odb::dbInst_create $block $inverter_master ${name}_write_inverter]
+  set write_net [odb::dbNet_create $block ${name}_write_clock]
+  [$inverter findITerm A] connect $best
+  [$inverter findITerm Y] connect $write_net
+  [$sram findITerm wclk] connect $write_net
+  set pin_box [[$sram findITerm wclk] getBBox]
+  set outside [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+  $inverter setLocation \
+    [expr {[$pin_box xCenter] + $outside * round(2 * $sram_halo * [$block getDbUnitsPerMicron])}] \
+    [$pin_box yCenter]
+  $inverter setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
 
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again behind the tree
@@ -38,7 +129,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps -hold_missed_only
 detailed_placement
 global_connect
 
@@ -52,5 +143,6 @@ check_supplies [file join $report_dir cts.supplies.rpt]
 estimate_parasitics -placement
 report_stage cts
 report_clock_skew > [file join $report_dir cts.skew.rpt]
+report_clock_latencies [file join $report_dir cts.latency.rpt]
 
 save_stage cts

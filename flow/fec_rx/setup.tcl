@@ -13,6 +13,11 @@ foreach corner {slow typical fast} {
   dict set block_libs $corner [list $sram_lib [file join $lane_dir $lane_master.$corner.lib]]
 }
 
+# The lanes' node numbers are tied at the top. The timer warns that a model
+# cannot show gates switching together behind tied pins, which does not
+# apply to static pins, and the warning would stop the constraint reader.
+suppress_message STA 3793
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -30,7 +35,7 @@ set decoder_width      32.4
 set sram_halo          1.08
 set sram_orientations  {R0 MY}
 set output_rows        8
-set mac_port_buffer    HB1xp67_ASAP7_75t_L
+set mac_port_buffer    HB4xp67_ASAP7_75t_L
 set macro_orientations [dict create $sram_master $sram_orientations $lane_master R0]
 
 # Pin sides, first match wins. Lane chains 0 to 47 enter under their lanes,
@@ -61,10 +66,14 @@ set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     5.4
 set m6_strap_offset    0.513
+# The offset puts an M7 pair over both end SRAMs. At 2.0 um the east one
+# had none, its current ran along M6 to the next pair, and its static drop
+# reached 2.9% against the top's 2%. A pitch of 5.4 um cured that too, but
+# took enough M7 tracks to cost 68 ps of setup and the clock slew limit.
 set m7_strap_width     0.544
 set m7_strap_spacing   0.16
 set m7_strap_pitch     10.8
-set m7_strap_offset    2.0
+set m7_strap_offset    5.4
 
 # The kit's spacing rule for V6 wants 45 nm between cuts, wider than the
 # default via array leaves
@@ -91,4 +100,11 @@ set lane_chain_count   12
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_max_skew_ps    60
-set hold_margin_ps     10
+set sram_inverter      INVx3_ASAP7_75t_L
+set hold_margin_ps     0
+
+# The top's ECO routes every signal net again (see final.tcl), which moves
+# hold by up to 3 ps from the extraction that it repaired against, so the
+# ECO aims 3 ps past zero
+set route_hold_ps      0
+set eco_hold_ps        3

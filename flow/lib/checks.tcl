@@ -162,12 +162,18 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
   set cell_area 0.0
   set macro_area 0.0
+  set hold_area 0.0
+  set hold_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_filler [$master getName]]} {
       continue
     }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } else {
@@ -178,8 +184,19 @@ proc report_stage {stage} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set die [$block getDieArea]
 
+  set corner_slacks {}
+  if {[llength $::loaded_corners] > 1} {
+    foreach corner $::loaded_corners {
+      lappend corner_slacks \
+        setup_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -max]] \
+        setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -corner $corner -max]] \
+        hold_wns_${corner}_ps  [format %.1f [sta::worst_slack -corner $corner -min]] \
+        hold_tns_${corner}_ps  [format %.1f [sta::total_negative_slack -corner $corner -min]]
+    }
+  }
+
   set file [open [file join $::report_dir $stage.rpt] w]
-  foreach {key value} [list \
+  foreach {key value} [concat [list \
       setup_wns_ps   [format %.1f [sta::worst_slack -max]] \
       setup_tns_ps   [format %.1f [sta::total_negative_slack -max]] \
       hold_wns_ps    [format %.1f [sta::worst_slack -min]] \
@@ -189,9 +206,11 @@ proc report_stage {stage} {
       cell_area_um2  [format %.1f $cell_area] \
       macro_area_um2 [format %.1f $macro_area] \
       utilization    [format %.3f [expr {($cell_area + $macro_area) / $core_area}]] \
-      instances      [llength [$block getInsts]]] {
-    puts $file [format "%-16s %s" $key $value]
-    puts [format "%-16s %s" $key $value]
+      hold_buffers   $hold_count \
+      hold_area_pct  [format %.2f [expr {100.0 * $hold_area / $cell_area}]] \
+      instances      [llength [$block getInsts]]] $corner_slacks] {
+    puts $file [format "%-20s %s" $key $value]
+    puts [format "%-20s %s" $key $value]
   }
   close $file
   report_checks -path_delay max -group_path_count 5 > [file join $::report_dir $stage.setup.rpt]
@@ -217,5 +236,20 @@ proc check_pins {report} {
   close $file
   if {[llength $faults] > 0} {
     error "[llength $faults] ports unplaced, such as [lindex $faults 0]"
+  }
+}
+
+# No marker left by the router, and no antenna violation on the routed wires
+proc check_routed {drc_report antenna_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  set antennas [check_antennas -report_file $antenna_report]
+  puts "router markers: $markers, antenna violations: $antennas"
+  if {$markers > 0 || $antennas > 0} {
+    error "routing is not clean: $markers markers, $antennas antenna violations"
   }
 }

@@ -29,12 +29,20 @@ set tap_master   TAPCELL_ASAP7_75t_L
 set flavours     {L SL}
 set corner_code  [dict create slow SS typical TT fast FF]
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Scan flops stand in the netlist from the floorplan on, and repair may
+# size them like any other cell
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
-# Each flavour's implant needs fillers of its own
+# Timing repair from the clock tree on sees both ends of the kit
+set repair_corners {slow fast}
+set hold_cells     {*/HB*xp67_ASAP7_75t_L}
+
+# Each flavour's implant needs fillers of its own. Decap cells are left out
+# because their M1 plates would clash with wires when the rows are filled
+# again after an ECO.
 set filler_cells {}
 foreach flavour $flavours {
-  lappend filler_cells FILLER*_ASAP7_75t_$flavour DECAP*_ASAP7_75t_$flavour
+  lappend filler_cells FILLER*_ASAP7_75t_$flavour
 }
 
 # ----------------------------------------------------------------------------
@@ -73,3 +81,4 @@ set scan_stitch     [file join $scan_dir stitch.tcl]
 source [file join $flow_root flow lib views.tcl]
 source [file join $flow_root flow lib checks.tcl]
 source [file join $flow_root flow lib floorplan.tcl]
+source [file join $flow_root flow lib clocks.tcl]

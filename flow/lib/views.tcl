@@ -29,18 +29,27 @@ proc read_lefs {} {
   }
 }
 
-proc read_views {corner} {
+# One corner, or several named corners in one session for repair
+proc read_views {corners} {
+  set ::loaded_corners $corners
   read_lefs
-  foreach lib [liberty_files $corner] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [dict get $::block_libs $corner] {
-    read_liberty $lib
+  foreach corner $corners {
+    set files [concat [liberty_files $corner] [dict get $::block_libs $corner]]
+    foreach lib $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
-proc open_stage {stage {corner slow}} {
-  read_views $corner
+proc open_stage {stage {corners slow}} {
+  read_views $corners
   read_db [file join $::build_dir $stage.odb]
 }
 
@@ -53,4 +62,12 @@ proc save_stage {stage} {
 proc set_wire_values {} {
   source [file join $::platform_dir setRC.tcl]
   set_wire_rc -clock -layer M5
+}
+
+# Hold repair may use the kit's delay cells, which give about twice the
+# delay of a buffer for the area. Setup repair keeps to the plain list.
+proc repair_hold {margin args} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use [get_lib_cells $::hold_cells]
 }

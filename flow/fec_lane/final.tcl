@@ -1,10 +1,10 @@
 # ============================================================================
-# eco.tcl    Lane partition timing ECO on the routed database
+# final.tcl    Lane partition ECO on extracted wires, final outputs
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage route
+open_stage route $repair_corners
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -30,28 +30,33 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $eco_hold_ps -hold_missed_only
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
+filler_placement $filler_cells
+global_connect
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc [file join $report_dir eco.drc.rpt] \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-filler_placement $filler_cells
-global_connect
+detailed_route -output_drc [file join $report_dir final.drc.rpt] \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer
 
-check_legal_placement [file join $report_dir eco.placement.rpt]
-check_supplies [file join $report_dir eco.supplies.rpt]
-save_stage eco
-write_verilog -remove_cells [list $tap_master] [file join $build_dir eco.v]
+check_legal_placement [file join $report_dir final.placement.rpt]
+check_supplies [file join $report_dir final.supplies.rpt]
+save_stage final
+write_verilog -remove_cells [concat $tap_master $filler_cells] [file join $build_dir final.v]
+check_routed [file join $report_dir final.drc.rpt] [file join $report_dir final.antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir eco.spef]
-read_spef [file join $build_dir eco.spef]
-report_stage eco
+write_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
+report_stage final
