@@ -145,6 +145,10 @@ module fec_aligner (
   // Lock state
   // --------------------------------------------------------------------------
 
+  // locked is its own flop, set with each move into or out of LOCK, because
+  // it crosses into the core domain and a decode of the state would put two
+  // flops ahead of that synchronizer
+
   assign is_marker      = (aligned_word == MARKER);
   assign slot           = (word_count == SLOT_COUNT);
   assign miss_threshold = (miss_limit == 3'd0) ? 3'd1 : miss_limit;
@@ -152,6 +156,7 @@ module fec_aligner (
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       state      <= HUNT;
+      locked     <= 1'b0;
       word_count <= 12'd0;
       miss_count <= 3'd0;
       offset     <= 8'd0;
@@ -162,6 +167,7 @@ module fec_aligner (
         word_count <= slot ? 12'd0 : word_count + 12'd1;
         if (hunt_hold) begin
           state     <= HUNT;
+          locked    <= 1'b0;
           lock_lost <= (state == LOCK);
         end else begin
           case (state)
@@ -175,6 +181,7 @@ module fec_aligner (
             VERIFY: begin
               if (slot) begin
                 state      <= is_marker ? LOCK : HUNT;
+                locked     <= is_marker;
                 miss_count <= 3'd0;
               end
             end
@@ -183,6 +190,7 @@ module fec_aligner (
                 miss_count <= 3'd0;
               end else if (slot && (miss_count + 3'd1 >= miss_threshold)) begin
                 state     <= HUNT;
+                locked    <= 1'b0;
                 lock_lost <= 1'b1;
               end else if (slot) begin
                 miss_count <= miss_count + 3'd1;
@@ -198,7 +206,6 @@ module fec_aligner (
   // Data words of a locked lane
   // --------------------------------------------------------------------------
 
-  assign locked      = (state == LOCK);
   assign word_valid  = aligned_valid & locked & !slot;
   assign word_data   = aligned_word;
   assign word_first  = !word_count[0];
