@@ -174,26 +174,41 @@ apply {{} {
     }
   }
 
-  # A chain must not end on a synchronizer's first stage, whose output may
-  # feed only the second. The nearest earlier flop of the group moves last.
+  # No run of a chain may end on a synchronizer's first stage, whose output
+  # may feed only the second. A run's last flop feeds a lockup latch or the
+  # scan output, which scan_enable does not cut, so the nearest earlier flop
+  # of the run moves behind it.
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lindex $chains $chain]
-    lassign [lindex $members end] inst domain edge
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+    set last [expr {[llength $members] - 1}]
+    for {set end $last} {$end >= 0} {incr end -1} {
+      lassign [lindex $members $end] inst domain edge
+      if {$end < $last} {
+        lassign [lindex $members [expr {$end + 1}]] - next_domain next_edge
+        if {$next_domain eq $domain && $next_edge eq $edge} {
+          continue
+        }
+      }
       if {![string match $first_stages [$inst getName]]} {
-        break
+        continue
       }
-      lassign [lindex $members $index] other other_domain other_edge
-      if {$other_domain ne $domain || $other_edge ne $edge} {
-        break
+      set moved -1
+      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $members $index] other other_domain other_edge
+        if {$other_domain ne $domain || $other_edge ne $edge} {
+          break
+        }
+        if {![string match $first_stages [$other getName]]} {
+          set moved $index
+          break
+        }
       }
-      if {![string match $first_stages [$other getName]]} {
-        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-        set inst $other
+      if {$moved < 0} {
+        error "stitch.tcl: a run of chain [expr {$low + $chain}] can only end on [$inst getName]"
       }
-    }
-    if {[string match $first_stages [$inst getName]]} {
-      error "stitch.tcl: chain [expr {$low + $chain}] can only end on [$inst getName]"
+      set members [concat [lrange $members 0 [expr {$moved - 1}]] \
+        [lrange $members [expr {$moved + 1}] $end] [list [lindex $members $moved]] \
+        [lrange $members [expr {$end + 1}] end]]
     }
     lset chains $chain $members
   }
