@@ -2,7 +2,7 @@
 # fec_lane.toml    Lane partition sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/fec_lane.limits.toml"
+include = ["signoff/fec_lane.limits.toml", "signoff/fec_lane.crossings.toml"]
 design  = "designs/fec_lane.json"
 
 [files]

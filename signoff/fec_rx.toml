@@ -2,7 +2,7 @@
 # fec_rx.toml    Receiver strip sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/fec_rx.limits.toml"
+include = ["signoff/fec_rx.limits.toml", "signoff/fec_rx.crossings.toml"]
 design  = "designs/fec_rx.json"
 patience = 4
 
