@@ -243,6 +243,7 @@ signoff: gds-lane abstract-lane gds-rx
 	@status=0; \
 	$(SIGNOFF) run signoff/fec_lane.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fec_rx.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -275,7 +276,7 @@ shift-lane: $(LANE)/place.def
 # partition with its checks, equivalence, and the early sign-off of both
 # levels
 ci: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
-    equiv-lane shift-lane early-lane early-rx-netlist
+    equiv-lane shift-lane four-state early-lane early-rx-netlist
 
 # ----------------------------------------------------------------------------
 # Housekeeping
