@@ -243,14 +243,14 @@ signoff: gds-lane abstract-lane gds-rx
 	@status=0; \
 	$(SIGNOFF) run signoff/fec_lane.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fec_rx.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts shift-rx || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: model-check function-lane function-rx equiv-lane shift-lane ci
+.PHONY: model-check function-lane function-rx equiv-lane shift-lane shift-rx ci
 
 # Reference model self-test, and the committed cases against a fresh run
 model-check:
@@ -259,18 +259,21 @@ model-check:
 
 # Testbench on the RTL, with mutants, at each level
 function-lane:
-	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_lane.function
+	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fec_lane.function
 
 function-rx:
-	$(SIGNOFF) run signoff/fec_rx.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fec_rx.function
+	$(SIGNOFF) run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fec_rx.function
 
 # The netlist that placement wrote, proved equal to the RTL
 equiv-lane: $(LANE)/place.def
 	$(call equiv_run,fec_lane,$(LANE)/place.v,$(LANE)/equiv,$(LANE))
 
-# Shift through every chain of the placed partition
+# Shift through every chain of the placed partition, and of the final top
 shift-lane: $(LANE)/place.def
 	python3 $(SCAN_DIR)/shift_check.py fec_lane $(LANE)/place.v $(LANE)/reports/scan_chains.rpt $(LANE)/shift
+
+shift-rx: $(RX)/final.def
+	python3 $(SCAN_DIR)/shift_check.py fec_rx $(RX)/final.v $(RX)/reports/scan_chains.rpt $(RX)/shift
 
 # The testbench with mutants, the flow through placement of the lane
 # partition with its checks, equivalence, and the early sign-off of both
