@@ -39,12 +39,12 @@ scheme = "synchroniser"
 from   = ["u_eb_write.write_pointer", "u_eb_read.read_pointer", "u_eb_write.overflow_toggle"]
 reason = "Johnson write and read pointers, one bit changing per step, and the overflow toggle, each through a two-stage synchronizer"
 
-# lock state
+# lock flag
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_aligner.state"]
+from   = ["u_aligner.locked"]
 to     = ["u_eb_read.u_lane_up_sync.stage1"]
-reason = "the aligner's lock flag, decoded from its state register, reaches the core side through a two-stage synchronizer"
+reason = "the aligner's lock flag, a flop of its own, reaches the core side through a two-stage synchronizer"
 
 # buffer entries
 [[crossing]]
