@@ -717,12 +717,12 @@ typical-only Liberty are estimates.
    south pin pitch, 226 pins over a 100 um lane                              0.44 um         to be measured
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
-   release loop slack (6.4)                                                  31 ps           to be measured
+   release loop slack (6.4)                                                  31 ps           122.9 ps flat (19)
    SRAM hold slack before clock to output, estimate (7.3)                    358 ps          to be measured
    SRAM half-cycle setup budget, estimate (7.3)                              338 ps          to be measured
-   lane clock insertion at SS                                                150 ps          to be measured
+   lane clock insertion at SS                                                150 ps          155 ps (20)
    scan chain length, partition and top                                      at most 400     312 and 307 (3, 4)
-   hold buffers, partition and top                                           8% and 10%      to be measured
+   hold buffers, partition and top                                           8% and 10%      5.0% and 4.4% (19)
    ========================================================================= =============== =================
 
 The partition outline is sized at 58% from the netlist after the scan swap,

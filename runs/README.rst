@@ -23,7 +23,25 @@ that decided something follows the table in its own file.
    5   both              function 90d4db2   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    6   both              early    2e2a755   n/a      n/a      n/a      n/a      n/a   n/a          placement.rst
    7   fec_lane          mutants  8794640   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   8   fec_lane          cts      a0ec231*  +76.7    0        +2.6     n/a      n/a   2,723        lane_layout.rst
+   9   fec_lane          sign-off a0ec231*  +79.7    0        -0.6     0        0     2,551        lane_layout.rst
+   10  fec_rx            final    a0ec231*  +125.6   0        -1.2     0        2,654 3,991        top_layout.rst
+   11  fec_rx            route    a0ec231*  +97.2    0        -0.4     0        1     3,990        top_layout.rst
+   12  fec_rx            sign-off a0ec231*  +113.3   0        +1.3     0        0     3,878        top_layout.rst
+   13  fec_rx            sign-off a0ec231*  +45.4    0        +0.3     0        n/a   n/a          top_layout.rst
+   14  fec_lane          sign-off a0ec231*  +79.0    0        +0.9     0        0     2,578        signoff.rst
+   15  fec_rx            sign-off a0ec231*  +45.4    0        +0.3     0        0     3,886        top_layout.rst
+   16  fec_rx            sign-off a0ec231*  n/a      n/a      n/a      0        0     n/a          top_layout.rst
+   17  fec_rx            sign-off a0ec231*  +78.0    0        +2.1     0        0     4,102        signoff.rst
+   18  fec_lane          sign-off 497afad   +64.8    0        +1.4     0        0     2,586        signoff.rst
+   19  fec_rx            sign-off 497afad   +46.9    0        +1.9     0        0     4,244        signoff.rst
+   20  fec_lane          sign-off 0553798   +64.8    0        +1.4     0        0     2,586        signoff.rst
+   21  fec_rx            sign-off 0553798   +46.9    0        +1.9     0        0     4,244        signoff.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
 slack is by ideal clocks and wires by fan-out, before scan and repair.
+From run 8 on, WNS is at SS and hold at FF, both from the router's reports
+or, in sign-off runs, from the sign-off command's own extraction. Overflow
+is that of global routing, and DRC counts the router's markers. A commit
+marked with an asterisk carries flow changes that were committed after it.

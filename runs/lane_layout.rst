@@ -2,12 +2,12 @@
 .. lane_layout.rst    Lane partition clock trees, routing and first sign-off
 .. ===========================================================================
 
-=================================================
-Run record: lane partition to GDS (runs 7 and 8)
-=================================================
+================================================
+Run record: lane partition to GDS (runs 8 and 9)
+================================================
 
-1. Hold repair after the clock tree (run 7)
-==========================================
+1. Hold repair after the clock tree (run 8)
+===========================================
 
 The first clock tree of the partition was repaired at SS and FF together,
 with a hold margin of 10 ps and buffers only. Hold repair stopped at its
@@ -46,7 +46,7 @@ extracted wires after routing aims 2 ps past zero.
 
 The budget is 8% of the partition's cell area.
 
-2. First sign-off (run 8)
+2. First sign-off (run 9)
 =========================
 
 The routed partition passed placement, grid, routing, lvs, drc, ir, power,
