@@ -21,6 +21,9 @@ synth_run = mkdir -p $(2)/logs && \
 # Place and route
 # ----------------------------------------------------------------------------
 
+# Settings of the router's own, by level
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
 # $(call pnr_run,LEVEL,STAGE[,LOG_SUFFIX,ENVIRONMENT])
 # Everything the router prints goes to the log, whose tail is shown on failure
 pnr_run = mkdir -p $(BUILD)/$(1)/logs && \
