@@ -180,7 +180,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 # ----------------------------------------------------------------------------
 
 .PHONY: early early-lane early-rx early-rx-netlist
-.PHONY: check-floorplan check-floorplan-lane check-floorplan-rx check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-rx check-floorplan-bad check-floorplan-rx-bad
 early: early-lane early-rx
 
 early-lane: $(LANE)/place.def
@@ -219,6 +219,23 @@ check-floorplan-bad: $(LANE)/place.def
 	  grep -q "FAIL $$item" $(LANE)/logs/check_floorplan.bad.log \
 	    || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@echo "check_floorplan failed the damaged floorplan, as it must"
+
+# A copy of the placed strip with a cell in a channel, another under a
+# partition and one channel left open must fail the channel check
+check-floorplan-rx-bad: $(RX)/place.def $(LANE)/fec_lane.lef
+	@mkdir -p $(RX)/logs
+	CHECK_LEVEL=fec_rx CHECK_DEF=$< BAD_DEF=$(RX)/bad.def $(OPENROAD) -exit -no_splash \
+	  scripts/make_bad_floorplan.tcl > $(RX)/logs/make_bad_floorplan.log 2>&1 \
+	  || { tail -n 20 $(RX)/logs/make_bad_floorplan.log; exit 1; }
+	@if CHECK_LEVEL=fec_rx CHECK_DEF=$(RX)/bad.def $(OPENROAD) -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(RX)/logs/check_floorplan.bad.log 2>&1; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	@grep "FAIL channels" $(RX)/logs/check_floorplan.bad.log \
+	  || { echo "check_floorplan missed the channels"; exit 1; }
+	@for fault in "cells in channels" "cells under partitions" "channels under hard blockages"; do \
+	  grep -q "$$fault" $(RX)/logs/check_floorplan.bad.log \
+	    || { echo "check_floorplan missed $$fault"; exit 1; }; done
+	@echo "check_floorplan failed the damaged strip, as it must"
 
 # The README's picture of the placed top
 .PHONY: image-rx

@@ -248,18 +248,50 @@ check channels {
       }
     }
 
-    # No cell between the south strip and the band
+    # No standard cell in a channel or under a partition, taps and fillers
+    # included
     set lane_low  [expr {round(($strip_core_margin + $strip_south_height) * [$block getDbUnitsPerMicron])}]
     set lane_high [lindex [lsort -integer [lmap name $lane_instances {[[$block findInst $name] getBBox] yMax}]] end]
-    set stray 0
+    set lane_boxes [lmap name $lane_instances {[$block findInst $name] getBBox}]
+    set in_channel 0
+    set under_lane 0
     foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
       set box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] && [centre $box y] > $lane_low && [centre $box y] < $lane_high} {
-        incr stray
+      set covered 0
+      foreach lane_box $lane_boxes {
+        if {[$box xMax] > [$lane_box xMin] && [$box xMin] < [$lane_box xMax]
+            && [$box yMax] > [$lane_box yMin] && [$box yMin] < [$lane_box yMax]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        incr under_lane
+      } elseif {[$box yMax] > $lane_low && [$box yMin] < $lane_high} {
+        incr in_channel
       }
     }
-    if {$stray > 0} {
-      lappend faults "$stray cells in the lane row"
+    if {$in_channel > 0} {
+      lappend faults "$in_channel cells in channels"
+    }
+    if {$under_lane > 0} {
+      lappend faults "$under_lane cells under partitions"
+    }
+
+    # Every channel under a hard placement blockage
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        if {[$box yMin] <= $lane_low && [$box yMax] >= $lane_high} {
+          incr blocked
+        }
+      }
+    }
+    if {$blocked < [llength $lane_instances] + 1} {
+      lappend faults "$blocked channels under hard blockages of [expr {[llength $lane_instances] + 1}]"
     }
 
     # Keep-out beside each SRAM, to the nearest row or the core edge

@@ -1,5 +1,5 @@
 # ============================================================================
-# make_bad_floorplan.tcl    Damaged copy of a placed lane for the check
+# make_bad_floorplan.tcl    Damaged copy of a placed level for the check
 # ============================================================================
 
 set design $::env(CHECK_LEVEL)
@@ -11,33 +11,51 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
-# SerDes bit 0 on the north edge
-set port "rx_data\[0\]"
-set x [microns [[[$block findBTerm $port] getBBox] xMin]]
-place_pin -pin_name $port -layer $pin_layer_ns -location [list $x [microns [$die yMax]]] -force_to_die_boundary
-
-# A ring output on M6, above the partition's routing layers
-set port ring_out_valid
-set y [microns [[[$block findBTerm $port] getBBox] yMin]]
-place_pin -pin_name $port -layer M6 -location [list [microns [$die xMax]] $y] -force_to_die_boundary
-
-# The upper third of the rows removed, so the cells crowd what is left
-set cut [expr {[$die yMin] + 2 * [$die dy] / 3}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] > $cut} {
-    odb::dbRow_destroy $row
+# At the strip: a buffer moved into the first channel, another under lane 0,
+# and the first channel's blockage removed
+if {$design eq "fec_rx"} {
+  set lane [[$block findInst [lindex $lane_instances 0]] getBBox]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && $moved < 2} {
+      if {$moved == 0} {
+        $inst setLocation [expr {[$lane xMin] - 2000}] [expr {[$lane yMin] + 5400}]
+      } else {
+        $inst setLocation [expr {[$lane xMin] + 10800}] [expr {[$lane yMin] + 5400}]
+      }
+      incr moved
+    }
   }
-}
+  odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
+} else {
+  # SerDes bit 0 on the north edge
+  set port "rx_data\[0\]"
+  set x [microns [[[$block findBTerm $port] getBBox] xMin]]
+  place_pin -pin_name $port -layer $pin_layer_ns -location [list $x [microns [$die yMax]]] -force_to_die_boundary
 
-# The outline stretched north by half, off the strip's aspect
-$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 2}]]
+  # A ring output on M6, above the partition's routing layers
+  set port ring_out_valid
+  set y [microns [[[$block findBTerm $port] getBBox] yMin]]
+  place_pin -pin_name $port -layer M6 -location [list [microns [$die xMax]] $y] -force_to_die_boundary
 
-# One flop dropped from its chain
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
-    $scan_input disconnect
-    break
+  # The upper third of the rows removed, so the cells crowd what is left
+  set cut [expr {[$die yMin] + 2 * [$die dy] / 3}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] > $cut} {
+      odb::dbRow_destroy $row
+    }
+  }
+
+  # The outline stretched north by half, off the strip's aspect
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 2}]]
+
+  # One flop dropped from its chain
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+      break
+    }
   }
 }
 

@@ -8,6 +8,7 @@ read_views slow
 read_verilog $netlist
 link_design $design
 read_constraints $sdc_func
+run_hook
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -42,16 +43,7 @@ initialize_floorplan -site $site \
   -core_area [list $strip_core_margin $strip_core_margin \
                    [expr {$die_width - $strip_core_margin}] [expr {$die_height - $strip_core_margin}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
-
-# No rows between the south strip and the band, so the lane channels stay
-# plain
-set strip_top [expr {round(($strip_core_margin + $strip_south_height) * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $strip_top && [$box yMax] <= round($band_y * $dbu)} {
-    odb::dbRow_destroy $row
-  }
-}
+set core_box [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -209,8 +201,45 @@ check_pins [file join $report_dir floorplan.pins.rpt]
 # Taps
 # ----------------------------------------------------------------------------
 
+# Rows stay over the whole core and are cut at each lane and SRAM. The
+# vertical halo is the lane gap, so rows run on in the channels beside the
+# lanes, where hard blockages keep cells out.
+cut_rows -endcap_master $tap_master -halo_width_x $sram_halo -halo_width_y $strip_lane_gap
+
+set channel_low  [expr {round(($strip_core_margin + $strip_south_height) * $dbu)}]
+set channel_high [expr {round($band_y * $dbu)}]
+set channel_west [$core_box xMin]
+set channels 0
+foreach name [concat $lane_instances [list {}]] {
+  if {$name eq ""} {
+    set channel_east [$core_box xMax]
+  } else {
+    set channel_east [[[$block findInst $name] getBBox] xMin]
+  }
+  odb::dbBlockage_create $block $channel_west $channel_low $channel_east $channel_high
+  incr channels
+  if {$name ne ""} {
+    set channel_west [[[$block findInst $name] getBBox] xMax]
+  }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $sram_halo -halo_width_y $strip_lane_gap
+
+# Taps and end caps that fell in a channel go again, since no cell there
+# needs a well tie
+set channel_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} {
+    odb::dbInst_destroy $inst
+    incr channel_taps
+  }
+}
+puts "channel blockages $channels, taps taken out of channels $channel_taps"
 
 set file [open [file join $report_dir floorplan.rpt] w]
 foreach {key value} [list \

@@ -51,7 +51,7 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # The supply pins run across each SRAM on M4. M5 straps cross them at a
 # tighter pitch than the core grid, so every macro gets several.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master \
-  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+  -halo [list $sram_halo $strip_lane_gap $sram_halo $strip_lane_gap]
 add_pdn_stripe -grid srams -layer M5 -width $m5_strap_width \
   -spacing $m5_strap_spacing -pitch $sram_strap_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -51,6 +51,17 @@ proc read_views {corners} {
 proc open_stage {stage {corners slow}} {
   read_views $corners
   read_db [file join $::build_dir $stage.odb]
+  run_hook
+}
+
+# Settings of the router's own for a level, where the tool set has them
+proc run_hook {} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $::design.tcl]
+    if {[file exists $hook]} {
+      source $hook
+    }
+  }
 }
 
 proc save_stage {stage} {
