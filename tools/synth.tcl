@@ -2,18 +2,20 @@
 # synth.tcl    gatesyn script for one level on ASAP7
 # ============================================================================
 
-# gatesyn tools/synth.tcl LEVEL OUTDIR   (LEVEL is fec_lane or fec_rx)
-if {[llength $argv] != 2} {
-  puts stderr "usage: gatesyn tools/synth.tcl LEVEL OUTDIR"
+# gatesyn tools/synth.tcl LEVEL OUTDIR [SDC]
+# LEVEL is fec_lane or fec_rx. The decoder alone (fec_decoder) is built for
+# gate-level simulation only and needs its SDC given.
+if {[llength $argv] ni {2 3}} {
+  puts stderr "usage: gatesyn tools/synth.tcl LEVEL OUTDIR \[SDC\]"
   exit 2
 }
-lassign $argv level outdir
+lassign $argv level outdir sdc
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set outdir [file normalize $outdir]
 file mkdir $outdir
 
-if {$level ni {fec_lane fec_rx}} {
+if {$level ni {fec_lane fec_rx fec_decoder}} {
   puts stderr "synth.tcl: unknown level $level"
   exit 2
 }
@@ -100,7 +102,10 @@ if {$level eq "fec_rx"} {
 # Constraints
 # ============================================================================
 
-set sdc [file join $root constraints $level.func.sdc]
+if {$sdc eq ""} {
+  set sdc [file join $root constraints $level.func.sdc]
+}
+set sdc [file normalize $sdc]
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the clock's mean arrival at the registers, which
