@@ -37,6 +37,7 @@ that decided something follows the table in its own file.
    19  fec_rx            sign-off 497afad   +46.9    0        +1.9     0        0     4,244        signoff.rst
    20  fec_lane          sign-off 0553798   +64.8    0        +1.4     0        0     2,586        signoff.rst
    21  fec_rx            sign-off 0553798   +46.9    0        +1.9     0        0     4,244        signoff.rst
+   22  fec_decoder       gatesim  f5a75a1   n/a      n/a      n/a      n/a      n/a   n/a          gatesim.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
