@@ -99,21 +99,33 @@ set_output_delay {*}$ring_clock -min 0    [get_ports ring_out_*]
 # Clock crossings
 # ============================================================================
 
-# The functional crossings keep their bound and hold exception, because
-# scan_enable selects the scan input at every flop they reach. The same
-# exceptions take in the chain hops from core to ring, each of which leaves
-# a falling-edge flop or a lockup latch opened by the launching clock's
-# falling edge, so it has half a shift cycle of hold margin by construction. The bound of 941 ps also holds such a hop short.
+# Shift selects the scan input at every flop, so a functional crossing keeps
+# its bound of one core period and loses its hold check only at the data
+# pins that it reaches: every register data pin of the capturing clock but
+# the scan input and scan enable. Chain hops from core to ring end on scan
+# inputs, so they stay timed for setup and hold. Each hop leaves a lockup
+# latch opened by the launching clock's falling edge, or a falling-edge
+# flop, which gives it half a shift cycle of hold margin, and this keeps
+# that claim checked.
+proc functional_data_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
+    if {![regexp {/(SI|SE)$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 
 # ring to core: functional crossings
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# ring to core: scan input selected, hold margin by construction
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# ring to core: functional data pins only, scan input selected
+set_false_path -hold -from [get_clocks ring_clk] -to [functional_data_pins core_clk]
 
 # core to ring: functional crossings and chain hops
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# core to ring: scan input selected, hold margin by construction
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# core to ring: functional data pins only, scan input selected
+set_false_path -hold -from [get_clocks core_clk] -to [functional_data_pins ring_clk]
 
 # ============================================================================
 # Asynchronous and static inputs

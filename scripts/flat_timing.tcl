@@ -259,9 +259,16 @@ foreach lane_clock [lmap clock [get_clocks lane*_clk] { get_name $clock }] {
     # lane and core or ring: asynchronous, bounded to one core period
     set_max_delay 941 -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks $other]
     set_max_delay 941 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks $lane_clock]
-    # lane and core or ring: hold is not timed between asynchronous clocks
-    set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks $other]
-    set_false_path -hold -from [get_clocks $other] -to [get_clocks $lane_clock]
+    # lane and core or ring: hold is not timed between asynchronous clocks.
+    # In shift only the functional data pins are released, as in the
+    # partition's own constraints, and chain hops stay timed.
+    if {$mode eq "shift"} {
+      set_false_path -hold -from [get_clocks $lane_clock] -to [functional_data_pins $other]
+      set_false_path -hold -from [get_clocks $other] -to [functional_data_pins $lane_clock]
+    } else {
+      set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks $other]
+      set_false_path -hold -from [get_clocks $other] -to [get_clocks $lane_clock]
+    }
   }
 }
 
