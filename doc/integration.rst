@@ -1,0 +1,307 @@
+.. ===========================================================================
+.. integration.rst    Outline, pins, clocks, power and test of the strip
+.. ===========================================================================
+
+============================================
+Migmatite-FEC receiver integration datasheet
+============================================
+
+1. Design
+=========
+
+``fec_rx`` is a hard macro of 413.208 x 82.620 um that lies between the
+SerDes quad to the south and the port MAC to the north. It holds four
+hardened lane partitions (``fec_lane``, 97.632 x 44.010 um) in a row above
+a strip of port buffers, and a band of thirteen SRAMs, slices and the
+decoder above them. The strip routes on M1 to M7 and takes its supply on
+its M7 straps. The switch places 144 strips side by side on one register
+ring.
+
+The ports and their behaviour are defined in the Migmatite-FEC receiver
+interface datasheet. This datasheet gives what the chip needs to place,
+clock, supply, reset and test the strip. Layout figures come from the
+layout signed off in run 23 (fec_lane sign-off) and run 24 (fec_rx
+sign-off), at commit 790ef31.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The regions of the strip are listed below, in um from its south-west
+corner. Cells keep 0.54 um from every edge.
+
+.. table:: regions of fec_rx
+
+   ================= ============================== ===========================================
+   region            place                          content
+   ================= ============================== ===========================================
+   die               0 to 413.208, 0 to 82.620      aspect ratio 5.001 : 1
+   south strip       full width, y 0.54 to 3.78     port buffers of the SerDes, lane clock,
+                                                    lane reset and lane scan ports
+   lane N            x 4.848 + 101.952 N, y 4.32,   ``u_laneN``, 97.632 x 44.010 um,
+                     N = 0 to 3                     lane 0 westmost
+   channels          4.31 to 4.33 um wide           routing only, beside and between the lanes
+   band              full width, y 48.87 to 82.08   SRAMs, slices, decoder at the centre
+                                                    (x 190.40 to 222.80), ring and static
+                                                    port buffers at both ends
+   ================= ============================== ===========================================
+
+The partitions block M1 to M5 over their outline, and the top crosses them
+on M6 and M7.
+
+2.2 Pins
+--------
+
+Every signal pin lies on the die edge, on M5 on the north and south edges
+and on M4 on the west and east edges. The order of each edge is listed
+below, west to east on the long edges and south to north on the short
+ones.
+
+.. table:: pins of fec_rx by edge
+
+   ======= ========================================================== =================== ==============
+   edge    pins in order                                              span (um)           pitch (um)
+   ======= ========================================================== =================== ==============
+   south   under lane N: ``scan_in[12N]`` to ``scan_in[12N+11]``,     x 5.052 to 102.252  0.432
+           ``laneN_rx_data[0]`` to ``[99]``, ``laneN_rst_n``,         for lane 0, then
+           ``laneN_clk``, ``laneN_rx_data[100]`` to ``[199]``,        101.952 a lane
+           ``scan_out[12N]`` to ``scan_out[12N+11]``
+   north   ``mac_spec_data[i]`` and ``mac_chk_data[i]`` side by        x 0.636 to 190.284  0.192 to 0.240
+           side, bits 0 to 447
+   north   ``mac_spec_valid``, ``mac_spec_last``, ``core_clk``,        x 192.444 to        about 4.05
+           ``core_rst_n``, ``mac_chk_valid``, ``mac_chk_last``,         220.764
+           ``mac_chk_corrected``, ``mac_chk_uncorrectable``
+   north   ``mac_spec_data[i]`` and ``mac_chk_data[i]``, bits 448     x 222.924 to        0.240 to 0.288
+           to 799                                                     412.524
+   west    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,            y 49.068 to 81.900  0.336 to 0.384
+           ``ring_in_data[0]`` to ``[63]``, ``port_id[0]`` to
+           ``[7]``, ``scan_enable``, ``test_mode``, ``scan_in[48]``
+           to ``[55]``, ``scan_out[48]`` to ``[55]``
+   east    ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``,       y 49.068 to 81.852  0.384 to 0.432
+           ``scan_in[56]`` to ``[63]``, ``scan_out[56]`` to ``[63]``
+   ======= ========================================================== =================== ==============
+
+Each south pin stands right under the partition pin that it feeds, so lane
+N's clock pin is at x 53.868 + 101.952 N, at the centre of its lane. The
+MAC bits spread evenly over the stretch of band that their slice owns, and
+the checked bit i is 0.19 to 0.29 um east of the speculative bit i. The
+pin shapes are 0.024 x 0.084 um.
+
+3. Abutment and the register ring
+=================================
+
+The strips stand side by side, west to east, with their SerDes quads to the
+south and the MAC to the north. The register ring runs through them in the
+same order: ``ring_out_valid`` and ``ring_out_data`` of each strip drive
+``ring_in_valid`` and ``ring_in_data`` of the next strip to the east. The
+ring's west port of the first strip and east port of the last connect to
+the chip's ring ends. Each strip's ``port_id`` is tied to its place on the
+ring, 0 to 143, so that the node numbers {``port_id``, node} are distinct.
+``ring_clk`` and ``ring_rst_n`` are not chained. Each strip takes its own
+from the chip at its west edge.
+
+The ring pins of two abutted strips do not meet. ``ring_out_data[i]`` lies
+between 0.624 um below and 2.688 um above ``ring_in_data[i]`` of the
+neighbour, and ``ring_out_valid`` 0.672 um below ``ring_in_valid``. The 65
+nets of each seam must therefore be routed by the chip, which needs a gap
+between strips or another route past the edge.
+
+The strip budgets 2.5 ns of the 5 ns ring period on each side of a seam
+(section 5), so the seam's wire and the ``ring_clk`` skew between two
+neighbours must fit in the slack that the two strips leave. That slack is
+given in section 4.
+
+A strip whose ring is in reset ignores ``ring_in`` and holds
+``ring_out_valid`` low, which cuts the ring for every strip east of it.
+
+4. Clocks
+=========
+
+The strip's clock pins are listed below. The SerDes inputs are timed
+against the lane clock at its pin, and every other port against the mean
+arrival of its clock at the strip's registers.
+
+.. table:: clocks of fec_rx
+
+   ============= ============ ======= ======== ==========================================================
+   clock         pin          func    shift    the chip's tree must
+   ============= ============ ======= ======== ==========================================================
+   ``laneN_clk`` south, under 941 ps  10 ns    arrive with ``laneN_rx_data`` so that the SerDes window
+                 lane N                        of 60 to 380 ps after the clock edge holds at the pins
+   ``core_clk``  north,       941 ps  10 ns    clock the MAC's flops later than the strip's pin by the
+                 centre                        strip's mean core insertion, at every corner, and keep
+                                               the duty cycle within 45% to 55%
+   ``ring_clk``  west         5 ns    10 ns    reach every strip on one ring with the same arrival
+   ============= ============ ======= ======== ==========================================================
+
+In ``shift`` one tester clock drives all seven clock pins, and the strip is
+timed with their edges coinciding at the pins.
+
+The insertion delay and skew measured through both levels will be given
+here from run 24, which has not ended yet.
+
+5. Port budgets
+===============
+
+The budgets of the strip's ports are listed below by mode. Delays count from
+the clock named, at its pin for the SerDes inputs in ``func`` and at the
+mean arrival at the strip's registers otherwise. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs see 4 fF. The rows marked locked are the
+specification's limits, which the constraints may tighten but never
+loosen.
+
+.. table:: port budgets of fec_rx
+
+   ========================== ======== ============== ============= ============ ======
+   ports                      mode     clock          min (ps)      max (ps)     locked
+   ========================== ======== ============== ============= ============ ======
+   ``laneN_rx_data``          func     ``laneN_clk``  input 60      input 380    yes
+                                       at its pin
+   ``laneN_rx_data``          shift    ``laneN_clk``  input 60      input 380    no
+   ``mac_*``                  func     ``core_clk``   output -40    output 425   yes
+   ``mac_*``                  shift    ``core_clk``   output -40    output 425   no
+   ``ring_in_*``              both     ``ring_clk``   input 0       input 2500   func
+   ``ring_out_*``             both     ``ring_clk``   output 0      output 2500  func
+   ``scan_in[0]`` to ``[47]`` func     ``laneN_clk``  input 0       input 100    no
+   ``scan_in[48]`` to         func     ``core_clk``   input 0       input 100    no
+   ``[63]``
+   ``scan_out``               func     ``ring_clk``   output 0      output 100   no
+   ``scan_in``, ``scan_out``  shift    as in func     0             2500         no
+   resets, ``port_id``        both     none           no hold       941 from     no
+                                                                    the pin
+   ========================== ======== ============== ============= ============ ======
+
+An output budget is the time that the chip takes outside, so the MAC's
+flops get 425 ps of wire and setup after the mean edge, and must hold
+40 ps. The scan ports carry a nominal 100 ps in ``func``, where they are
+idle. ``scan_enable`` and ``test_mode`` are held by case analysis in each
+mode and have no budget. The partitions' budgets lie inside the strip and
+are met by its sign-off.
+
+6. Power grid
+=============
+
+6.1 Straps
+----------
+
+The grid of the strip is listed below. Rails follow the rows of the south
+strip and the band, and the lanes carry their own.
+
+.. table:: power grid of fec_rx
+
+   ========== ========== ========== ========== ========= ========== ===========================================
+   layer      direction  width (um) spacing    pitch     offset     extent
+   ========== ========== ========== ========== ========= ========== ===========================================
+   M1, M2     east-west  0.018      n/a        row       on rows    every row of the top
+   M5         north-     0.120      0.072      5.4       0.3        the top's rows, stopped at the lanes
+              south
+   M5         north-     0.120      0.072      2.16      1.0        over each SRAM, to its M4 supply pins
+              south
+   M6         east-west  0.288      0.096      5.4       0.513      whole die, landing on the lanes' M5 straps
+   M7         north-     0.544      0.160      10.8      5.4        whole die, the strip's supply pins
+              south
+   ========== ========== ========== ========== ========= ========== ===========================================
+
+Each lane has M1 and M2 rails and M5 straps of 0.120 um at 0.072 um
+spacing, 5.4 um pitch and 0.3 um offset, which are its supply pins.
+
+The supply pins are 38 pairs of M7 straps, VSS at x 5.668 + 10.8 k and VDD
+at x 6.372 + 10.8 k (k = 0 to 37, west edges), each 0.544 um wide and
+running from y 0.531 to 82.089 (VDD) or 82.197 (VSS). The chip's grid must
+land on every pair from above. Because 413.208 um is not a whole number of
+10.8 um pitches, the pairs of two abutted strips do not continue one pitch
+across the seam (the phase moves by 2.808 um a strip), so a grid above must
+not rely on one.
+
+6.2 Static drop
+---------------
+
+The static drop limit is 3% per rail, shared between the levels because
+their drops add. A partition may drop 1.0% from its M5 straps, and the top
+2.0% from its M7 straps, with the partitions' current included. On the
+limits the two levels take the whole 3%, and nothing is left to the chip's
+grid above the M7 pins. The measured drops will be given here from runs 23
+and 24, which have not ended yet.
+
+7. Resets
+=========
+
+The strip has one active-low reset a domain. Each asserts at once, may be
+asserted alone and at any time, with or without its clock, and is released
+through a two-stage reset synchronizer and one distribution register in its
+domain. The release needs the domain's clock.
+
+.. table:: resets of fec_rx
+
+   =============== ======== ============================================ =================================
+   reset           domain   synchronized                                 out of reset, after the pin rises
+   =============== ======== ============================================ =================================
+   ``laneN_rst_n`` lane N   in partition N, on its lane and core sides   4th rising edge of ``laneN_clk``
+   ``core_rst_n``  core     once in the top, then to every partition as  4th rising edge of ``core_clk``
+                            ``core_srst`` at equal depth
+   ``ring_rst_n``  ring     once in the top, then as ``ring_srst``       4th rising edge of ``ring_clk``
+   =============== ======== ============================================ =================================
+
+No order between the resets is needed. Each side of an elastic buffer sees
+the other side's reset through a synchronizer of its own, and the strip
+deskews again before ``mac_spec_valid`` rises. The chip must keep to the
+following:
+
+* ``port_id`` is tied, and ``scan_enable`` and ``test_mode`` are held low,
+  before any reset is released and for as long as the strip operates.
+* Every reset reaches its synchronizers within 941 ps of its pin, and has
+  no hold requirement.
+* The ring resets of all strips on one ring are released together, because
+  a strip in ring reset cuts the ring (section 3).
+* In ``test_mode`` the synchronizers pass each reset straight through, and
+  the tester holds every reset steady while shifting.
+
+8. Scan chains
+==============
+
+The strip has 64 scan chains. Chains 12k to 12k + 11 run through lane
+partition k, and chains 48 to 63 through the top. Each chain runs through
+its clock domains in a fixed order, and each change of domain or edge
+passes a lockup latch. Every scan flop (``SDFH`` or ``SDFL``) has only an
+inverting output, so a chain with an odd number of flops delivers its data
+inverted. The reset synchronizer flops are left off the chains. The chains
+of the layout signed off in runs 23 and 24 are listed below.
+
+.. table:: scan chains of fec_rx
+
+   ================ ======= ============================================= ======= ======== =====================================
+   chains           flops   clocks, in order                              lockups inverted pins
+   ================ ======= ============================================= ======= ======== =====================================
+   12k to 12k + 9   312     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       no       south, under lane k: ``scan_in`` at
+                                                                                           the west end, ``scan_out`` at the
+                                                                                           east end
+   12k + 10, 12k+11 311     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       yes      as above
+   48 to 55         307     ``core_clk``, ``ring_clk``                    1       yes      west, y 76.524 to 81.900
+   56 to 61         307     ``core_clk``, ``ring_clk``                    1       yes      east, y 75.708 to 81.852
+   62, 63           306     ``core_clk``, ``ring_clk``                    1       no       east, as above
+   ================ ======= ============================================= ======= ======== =====================================
+
+The chains hold 14,968 lane flops and 4,910 top flops, 19,878 in all. The
+lane chains' ``scan_in`` pins run from x 5.052 + 101.952 k to
+9.804 + 101.952 k and their ``scan_out`` pins from x 97.500 + 101.952 k to
+102.252 + 101.952 k. The top chain's lockup latch sits between its
+rising-edge and falling-edge core flops, and the falling-edge core flops
+pass to the ring without one.
+
+In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
+take one 100 MHz tester clock, and the tester holds the resets. The tester
+must drive ``scan_in`` within 2.5 ns after the clock edge and sample
+``scan_out`` no earlier than 2.5 ns before the next one.
+
+9. Caveats
+==========
+
+* The SRAMs have a typical-only Liberty, timed with a 10% derate, so every
+  figure that involves the SRAM pins is an estimate.
+* The kit has no GDS of the SRAM. The strip's GDS holds each SRAM as an
+  empty macro.
+* The half-cycle SRAM paths assume a ``core_clk`` duty cycle within 5% of
+  the period, which nothing has checked.
+* The ring pins of abutted strips do not meet (section 3).
