@@ -237,13 +237,13 @@ check-floorplan-rx-bad: $(RX)/place.def $(LANE)/fec_lane.lef
 	    || { echo "check_floorplan missed $$fault"; exit 1; }; done
 	@echo "check_floorplan failed the damaged strip, as it must"
 
-# The README's picture of the placed top
+# The README's picture of the routed top
 .PHONY: image-rx
-image-rx: $(RX)/place.def $(LANE)/fec_lane.lef
+image-rx: $(RX)/final.def $(LANE)/fec_lane.lef scripts/layout_image.py
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_LEVEL=fec_rx IMAGE_DEF=$< IMAGE_FILE=$(CURDIR)/doc/images/fec_rx_placed.png \
-	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(RX)/logs/layout_image.log 2>&1 \
-	  || { tail -n 20 $(RX)/logs/layout_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py --def $< \
+	  --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/fec_lane.lef --output doc/images/fec_rx_routed.png \
+	  > $(RX)/logs/layout_image.log 2>&1 || { tail -n 20 $(RX)/logs/layout_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off
