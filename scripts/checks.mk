@@ -32,7 +32,7 @@ expect_failure = mkdir -p $(dir $(3)) && \
   grep -E '^FAIL ' $(3) || { echo "$(1) stopped without a verdict, see $(3)"; exit 1; }; \
   echo "$(1) failed the bad input, as it must"
 
-.PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx vt-mix four-state
+.PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx hold-report vt-mix four-state
 .PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
 
 signoff-scripts: flat-timing clock-tree hold-buffers vt-mix four-state
@@ -79,6 +79,15 @@ hold-buffers-lane:
 
 hold-buffers-rx:
 	@$(call own_check,$(call hold_buffers,fec_rx,$(RX_DEF)),$(CHECKS)/hold_buffers.fec_rx.log)
+
+# The report names the databases it came from. HOLD_RUN says which run
+# made them, for the report's header.
+HOLD_REPORT ?= runs/hold_buffers.rst
+HOLD_RUN    ?=
+
+hold-report:
+	@$(PYTHON) scripts/hold_report.py --output $(HOLD_REPORT) --logs $(CHECKS) --openroad "$(OPENROAD)" \
+	  --time-limit $(CHECK_TIME_LIMIT) --run "$(HOLD_RUN)" fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF)
 
 # Every hold buffer of the lane turned into the largest buffer
 hold-buffers-bad:

@@ -15,12 +15,25 @@ if {![file exists $def]} {
   stop "$def not found"
 }
 
-# Budgets in percent of the level's own cell area, by cause
+# Budgets in percent of the level's own cell area, by line of the plan
 set budgets {
-  fec_lane {total 8.0 input 2.5 output 0.0 boundary 1.5 sram 0.0 shift 2.5 other 1.5}
-  fec_rx   {total 10.0 input 0.0 output 3.0 boundary 2.0 sram 0.5 shift 3.0 other 1.5}
+  fec_lane {total 8.0 input 2.5 output 0.0 boundary 1.5 sram 0.0 shift 2.5 margin 1.5}
+  fec_rx   {total 10.0 input 0.0 output 3.0 boundary 2.0 sram 0.5 shift 3.0 margin 1.5}
 }
-set causes {input output boundary sram shift other}
+
+# Cause and the budget line it draws on. The MAC port delay cells and any
+# other hold cell at an output port share the output line, and hold cells
+# inside one clock domain take the margin. Unclassified cells have no line.
+set causes {
+  input        input
+  boundary     boundary
+  sram         sram
+  shift        shift
+  mac_delay    output
+  output       output
+  internal     margin
+  unclassified {}
+}
 
 # Hold repair names its buffers holdN. Delay cells (HB*) serve no purpose
 # but delay, such as the MAC port buffers, and count wherever they stand.
@@ -43,10 +56,21 @@ foreach lib [dict get $block_libs slow] {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Clock gates end paths as registers do
+# Clock gates end paths as registers do. Each register is keyed to the
+# clock port at the root of its clock pin, or to "unknown" where the trace
+# stops, so a path between two registers can tell whether it crosses.
 set registers [dict create]
 foreach cell [concat [all_registers -cells] [get_cells -filter "ref_name =~ ICG*" *]] {
-  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  set inst   [sta::sta_to_db_inst $cell]
+  set domain unknown
+  set clock  [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set source [lindex [clock_source [$clock getNet]] 0]
+    if {$source ne ""} {
+      set domain $source
+    }
+  }
+  dict set registers [$inst getName] $domain
 }
 if {[dict size $registers] == 0} {
   stop "no registers found"
@@ -153,7 +177,7 @@ proc endpoints {net} {
       if {$pin eq "SI" || [string match scan_lockup_* [$inst getName]]} {
         lappend classes shift
       } else {
-        lappend classes register
+        lappend classes register/[dict get $registers [$inst getName]]
       }
     } else {
       foreach output [signal_iterms $inst out] {
@@ -187,7 +211,7 @@ proc startpoints {net} {
     if {[[$inst getMaster] isBlock]} {
       lappend classes [block_class $iterm]
     } elseif {[dict exists $registers [$inst getName]]} {
-      lappend classes register
+      lappend classes register/[dict get $registers [$inst getName]]
     } else {
       foreach input [signal_iterms $inst in] {
         lappend classes {*}[startpoints [$input getNet]]
@@ -200,8 +224,10 @@ proc startpoints {net} {
 }
 
 # A buffer on a scan path alone is shift. Otherwise the endpoint decides
-# (SRAM, output), then the startpoint (SerDes input), then the partition
-# edge on either side.
+# (SRAM, output), then the startpoint (SerDes input, SRAM), then the
+# partition edge on either side. What is left is internal only between
+# registers of one clock, and unclassified otherwise (an unnamed port, a
+# crossing or a clock the trace lost).
 proc cause {ends starts} {
   set functional [lsearch -all -inline -not -exact $ends shift]
   if {("shift" in $ends && [llength $functional] == 0) || $starts eq "shift"} {
@@ -212,13 +238,19 @@ proc cause {ends starts} {
       return $class
     }
   }
-  if {"input" in $starts} {
-    return input
+  foreach class {input sram} {
+    if {$class in $starts} {
+      return $class
+    }
   }
   if {"boundary" in $ends || "boundary" in $starts} {
     return boundary
   }
-  return other
+  set domains [lsort -unique [concat $functional $starts]]
+  if {[llength $domains] == 1 && [string match register/* $domains] && $domains ne "register/unknown"} {
+    return internal
+  }
+  return unclassified
 }
 
 # ============================================================================
@@ -229,68 +261,150 @@ set ends   [dict create]
 set starts [dict create]
 set count  [dict create]
 set used   [dict create]
-foreach cause $causes {
+foreach cause [dict keys $causes] {
   dict set count $cause 0
   dict set used $cause 0.0
 }
 
-set unclassified {}
+# Delay cells that drive a MAC port are the port buffers placement swapped
+# in, whatever the path behind them
+proc drives_mac_port {inst net} {
+  if {![regexp $::delay_pattern [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match mac_* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set untraced  {}
+set unmatched {}
 foreach inst $hold_buffers {
   set inputs  [signal_iterms $inst in]
   set outputs [signal_iterms $inst out]
+  set cause   unclassified
   if {[llength $inputs] != 1 || [llength $outputs] != 1} {
-    lappend unclassified [$inst getName]
-    continue
+    lappend untraced "[$inst getName] ([llength $inputs] inputs, [llength $outputs] outputs)"
+  } elseif {[drives_mac_port $inst [[lindex $outputs 0] getNet]]} {
+    set cause mac_delay
+  } else {
+    set to   [endpoints [[lindex $outputs 0] getNet]]
+    set from [startpoints [[lindex $inputs 0] getNet]]
+    if {[llength $to] == 0 || [llength $from] == 0} {
+      lappend untraced "[$inst getName] (no [expr {[llength $to] == 0 ? "end" : "start"}])"
+    } else {
+      set cause [cause $to $from]
+      if {$cause eq "unclassified"} {
+        lappend unmatched "[$inst getName] (from $from to $to)"
+      }
+    }
   }
-  set to   [endpoints [[lindex $outputs 0] getNet]]
-  set from [startpoints [[lindex $inputs 0] getNet]]
-  if {[llength $to] == 0 || [llength $from] == 0} {
-    lappend unclassified [$inst getName]
-    continue
-  }
-  set cause [cause $to $from]
   dict incr count $cause
   dict set used $cause [expr {[dict get $used $cause] + [area $inst]}]
 }
 
-# A buffer whose path has no end or no start can't be put under a cause
-if {[llength $unclassified] > 0} {
-  stop "[llength $unclassified] hold buffers on no complete path: [lrange $unclassified 0 4]"
-}
 if {[llength $hold_buffers] == 0} {
   stop "no hold buffer found (no instance named holdN and no delay cell), so the layout predates hold repair or the names have changed"
 }
 
 # ----------------------------------------------------------------------------
-# Report
+# Table
 # ----------------------------------------------------------------------------
 
-set budget [dict get $budgets $design]
+# Share of each budget line, for the plan note
+set budget     [dict get $budgets $design]
+set line_share [dict create]
+dict for {cause line} $causes {
+  if {$line ne ""} {
+    set share [expr {100.0 * [dict get $used $cause] / $cell_area}]
+    if {[dict exists $line_share $line]} {
+      set share [expr {$share + [dict get $line_share $line]}]
+    }
+    dict set line_share $line $share
+  }
+}
+
+# One row a cause, a shared line's budget shown on its first cause
+set rows        {}
+set shown       {}
 set total_count 0
 set total_area  0.0
-puts ""
-puts [format "Hold buffers of %s in %s, against %.2f um2 of cells" $design [file tail $def] $cell_area]
-puts [format "%-10s %8s %10s %8s %8s  %s" cause buffers area_um2 share plan note]
-foreach cause $causes {
+dict for {cause line} $causes {
   set share [expr {100.0 * [dict get $used $cause] / $cell_area}]
-  set plan  [dict get $budget $cause]
-  set note  [expr {$share > $plan ? "over plan" : ""}]
-  if {$cause eq "other"} {
-    set note "[string trim "$note"] taken from the margin"
+  set note  ""
+  if {$line eq ""} {
+    set plan none
+    if {[llength $untraced] > 0} {
+      set note "[llength $untraced] on no path"
+    }
+  } elseif {$line in $shown} {
+    set plan shared
+  } else {
+    lappend shown $line
+    set plan [format "%.1f%%" [dict get $budget $line]]
+    if {[dict get $line_share $line] > [dict get $budget $line]} {
+      set note "over plan"
+    }
   }
-  puts [format "%-10s %8d %10.2f %7.2f%% %7.1f%%  %s" $cause [dict get $count $cause] \
-    [dict get $used $cause] $share $plan [string trim $note]]
+  lappend rows [list $cause [dict get $count $cause] [format "%.2f" [dict get $used $cause]] \
+    [format "%.2f%%" $share] $plan $note]
   incr total_count [dict get $count $cause]
   set total_area [expr {$total_area + [dict get $used $cause]}]
 }
 set total_share [expr {100.0 * $total_area / $cell_area}]
-set limit [dict get $budget total]
-puts [format "%-10s %8d %10.2f %7.2f%% %7.1f%%" total $total_count $total_area $total_share $limit]
-puts ""
+set limit       [dict get $budget total]
+lappend rows [list total $total_count [format "%.2f" $total_area] [format "%.2f%%" $total_share] \
+  [format "%.1f%%" $limit] [expr {$total_share > $limit ? "over budget" : ""}]]
 
-if {$total_share > $limit} {
-  puts [format "FAIL hold_buffers %s: %.2f%% of cell area, budget %.1f%%" $design $total_share $limit]
-  exit 1
+set layout {%-12s %6s %9s %7s %7s  %s}
+puts ""
+puts [format "Hold buffers of %s in %s, against %.2f um2 of cells" $design [file tail $def] $cell_area]
+puts [format $layout cause cells area_um2 share budget note]
+foreach row $rows {
+  puts [string trimright [format $layout {*}$row]]
 }
-puts [format "PASS hold_buffers %s: %.2f%% of cell area, budget %.1f%%" $design $total_share $limit]
-exit 0
+puts ""
+foreach item [concat $untraced $unmatched] {
+  puts "unclassified cell $item"
+}
+
+# Table as reStructuredText for the hold-buffer report
+if {[info exists ::env(HOLD_RST)] && $::env(HOLD_RST) ne ""} {
+  set rst    [open $::env(HOLD_RST) w]
+  set header {cause cells {area (um2)} share budget note}
+  set widths {}
+  foreach column {0 1 2 3 4 5} {
+    set width [string length [lindex $header $column]]
+    foreach row $rows {
+      set width [expr {max($width, [string length [lindex $row $column]])}]
+    }
+    lappend widths $width
+  }
+  set rule   [join [lmap width $widths {string repeat = $width}]]
+  set format [join [lmap width $widths {format "%%-%ds" $width}]]
+  puts $rst ".. table:: hold cells of $design by cause, share of [format %.2f $cell_area] um2 of cells"
+  puts $rst ""
+  foreach line [list $rule [format $format {*}$header] $rule] {
+    puts $rst "   [string trimright $line]"
+  }
+  foreach row $rows {
+    puts $rst "   [string trimright [format $format {*}$row]]"
+  }
+  puts $rst "   $rule"
+  close $rst
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# A buffer whose path has no end or no start can't be put under a cause
+if {[llength $untraced] > 0} {
+  stop "[llength $untraced] hold buffers on no complete path: [lrange $untraced 0 4]"
+}
+set verdict [expr {$total_share > $limit ? "FAIL" : "PASS"}]
+puts [format "%s hold_buffers %s: %.2f%% of cell area, budget %.1f%%" $verdict $design $total_share $limit]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
