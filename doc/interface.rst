@@ -250,8 +250,27 @@ taken. ``EB_STATUS`` counts as in reset while either its lane or the core is
 in reset, because the buffer is then cleared as a whole. Registers of the
 ring domain are always accessible. A write response
 carries the value written. A read of a lane or core register takes its value
-through a request and acknowledge handshake, and the response is ready within
-8 ring cycles.
+through a request and acknowledge handshake. The request crosses at the ring
+edge after the node takes it, and the register is sampled at the third rising
+edge of its own domain's clock after that ring edge.
+
+The latency of each kind of access on an idle ring is given below, from the
+``ring_clk`` edge at which the west port takes the request to the edge that
+drives the response onto ``ring_out``. It is the same at every node, and was
+measured in the registers and lane_reset runs of the testbench (run 23). A
+busy ring adds the cycles in which the answering node has a message to
+forward.
+
+.. table:: ring access latency
+
+   ================================================== ===========
+   access                                             ring cycles
+   ================================================== ===========
+   write, or read of a ring-domain register           6
+   read of a lane-domain register                     9
+   read of a core-domain register                     9
+   read answered RESET, its domain held in reset      7
+   ================================================== ===========
 
 While the ring domain is in reset, ``ring_in`` is ignored and
 ``ring_out_valid`` is low.
@@ -325,6 +344,21 @@ keeps delivering all four lanes while any reset is asserted.
    ``ring_rst_n``  All nodes drop any request they hold and return ``CONTROL`` and ``SCRATCH`` to their reset
                    values, which then reach the lane and core domains. Data streams are not affected beyond that.
    =============== =================================================================================================
+
+The table below gives the top's ``STATUS`` bits for lane N as a read
+samples them at each rising ``core_clk`` edge after a lane reset. Edge 0 is
+the first one after ``laneN_rst_n`` falls while the top runs, and the edges
+were measured in the lane_reset run of the testbench (run 23).
+
+.. table:: top STATUS after a lane reset
+
+   ============ ==================================== ====================
+   core edge    lane-up bit N                        deskewed bit
+   ============ ==================================== ====================
+   0 and 1      1                                    1
+   2            0                                    1
+   3 and later  0                                    0
+   ============ ==================================== ====================
 
 Each reset input takes effect at once and is released through a reset
 synchronizer and one distribution register. A domain is out of reset from the
