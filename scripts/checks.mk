@@ -34,9 +34,10 @@ expect_failure = mkdir -p $(dir $(3)) && \
 
 .PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx hold-report vt-mix four-state
 .PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+.PHONY: scan-hops flat-timing-hop-bad
 
-signoff-scripts: flat-timing clock-tree hold-buffers vt-mix four-state
-signoff-scripts-bad: flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+signoff-scripts: flat-timing scan-hops clock-tree hold-buffers vt-mix four-state
+signoff-scripts-bad: flat-timing-bad flat-timing-hop-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock trees through the hierarchy
@@ -65,6 +66,28 @@ flat-timing-bad: bad-lane-spef
 clock-tree-bad: bad-lane-spef
 	@$(call expect_failure,clock_tree_report,FLAT_LANE_SPEF=$(BAD)/fec_lane.SS.spef \
 	  $(STA) -no_splash -threads 4 -exit scripts/clock_tree_report.tcl,$(BAD)/clock_tree.log)
+
+# Chain hops between clock domains in shift at FF: each level alone, then
+# the strip flat
+scan_hops = HOPS_LEVEL=$(1) HOPS_CORNER=fast HOPS_NETLIST=$(2) HOPS_SPEF=$(3) \
+  HOPS_LANE_LIB=$(LANE)/fec_lane.fast.lib HOPS_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+  HOPS_LANE_SPEF=$(FLAT_LANE_SPEF) timeout $(CHECK_TIME_LIMIT) $(STA) -no_splash -threads 4 -exit scripts/scan_hops.tcl
+
+scan-hops:
+	@$(call own_check,$(call scan_hops,fec_lane,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF)),$(CHECKS)/scan_hops.fec_lane.log)
+	@$(call own_check,$(call scan_hops,fec_rx,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)),$(CHECKS)/scan_hops.fec_rx.log)
+	@$(call own_check,$(call scan_hops,flat,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)),$(CHECKS)/scan_hops.flat.log)
+
+# The first lockup latch of lane chain 0 made a buffer, so that hop
+# launches on the rising edge of the lane clock. Flat timing in shift must
+# find its hold miss at FF.
+flat-timing-hop-bad:
+	@mkdir -p $(BAD)
+	$(PYTHON) scripts/lockup_bypass.py scan_lockup_0_0 $(FLAT_LANE_NETLIST) $(subst CORNER,FF,$(FLAT_LANE_SPEF)) \
+	  $(BAD)/fec_lane.nolockup.v $(BAD)/fec_lane.nolockup.FF.spef
+	@$(call expect_failure,flat_timing,FLAT_LANE_NETLIST=$(BAD)/fec_lane.nolockup.v \
+	  FLAT_LANE_SPEF=$(BAD)/fec_lane.nolockup.CORNER.spef FLAT_MODE=shift FLAT_CORNER=fast \
+	  FLAT_REPORTS=$(BAD)/flat_timing_hop $(STA) -no_splash -threads 4 -exit scripts/flat_timing.tcl,$(BAD)/flat_timing_hop.log)
 
 # ----------------------------------------------------------------------------
 # Hold buffers and threshold voltage
