@@ -22,6 +22,7 @@ LANE  := $(BUILD)/fec_lane
 RX    := $(BUILD)/fec_rx
 
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

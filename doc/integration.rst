@@ -305,3 +305,102 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 * The half-cycle SRAM paths assume a ``core_clk`` duty cycle within 5% of
   the period, which nothing has checked.
 * The ring pins of abutted strips do not meet (section 3).
+
+10. Hand-off views
+==================
+
+``make handoff`` gathers the views of both levels for the chip into
+``build/handoff/fec_lane/`` and ``build/handoff/fec_rx/`` (``build`` being
+replaced by the folder that ``BUILD`` names, where given). It first brings
+the routed levels, their GDS and the lane's timing views up to date, as
+``make signoff`` does. Nothing in these folders is committed.
+``make handoff-lane`` and ``make handoff-rx`` make one level each.
+
+10.1 Views
+----------
+
+The views of each level are listed below, with ``LEVEL`` standing for
+``fec_lane`` or ``fec_rx``. The stage databases, their DEFs and the GDS
+are links to the flow's own files in ``build/LEVEL/``. The other views are
+written or copied into the hand-off folder.
+
+.. table:: hand-off views of each level
+
+   ================ ============================================ ============================================
+   view             files in build/handoff/LEVEL/                contents
+   ================ ============================================ ============================================
+   stage databases  ``STAGE.odb``, ``STAGE.def`` for STAGE =     database and DEF at the end of each stage,
+                    floorplan, pdn, place, cts, route, final     final being the routed and repaired layout
+   layout           ``LEVEL.gds``                                final GDS with the kit's cells, and at the
+                                                                 top the lanes' GDS merged in
+   abstract         ``LEVEL.lef``                                pins, obstructions over M1 to the top
+                                                                 routing layer, VDD and VSS pins
+   timing models    ``LEVEL.slow.lib``, ``LEVEL.typical.lib``,   SS, TT and FF models of the ``func`` mode
+                    ``LEVEL.fast.lib``
+   netlists         ``LEVEL.v``, ``LEVEL.pg.v``                  final netlist, without and with supply pins
+   parasitics       ``LEVEL.slow.spef``,                         extraction of the final layout for SS, TT
+                    ``LEVEL.typical.spef``, ``LEVEL.fast.spef``  and FF
+   constraints      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``      the signed-off SDC of each mode
+   manifest         ``MANIFEST.txt``                             size and SHA-256 of every view
+   ================ ============================================ ============================================
+
+The ``.odb`` files can be read by the router alone (Migmatite-FEC tools,
+section 4.2), so other tools take the DEF with the kit's LEF. The lane's
+supply pins are its M5 straps and the top's its M7 straps (section 6.1).
+Both SDC files source the sign-off tool's helper for ``at_mean_arrival``
+and must be read where it is installed.
+
+10.2 Timing models
+------------------
+
+Each corner's model is written in a session of its own, with that corner's
+Liberty alone loaded, from the ``func`` constraints without their
+``set_driving_cell`` lines, with propagated clocks and on the final
+extraction. A model from a session with several corners would give the
+fast corner the slow clock-to-output delays, and a driving cell in the
+constraints would be counted into every arc. The top's model is written
+with each lane as its model of the same corner, so the arcs of ports that
+enter or leave a lane (``laneN_rx_data``, ``laneN_rst_n``, the lane scan
+chains) run through the partition to its registers.
+
+The models leave out path exceptions that name ``-to`` or ``-through``,
+which in these constraints are the clock-to-clock maximum delays and hold
+exceptions of the crossings. A model is therefore at worst tighter than
+its level's sign-off. No model is written for ``shift``. The hand-off
+refuses lane views made from an earlier stage (``LANE_VIEW_STAGE`` other
+than final).
+
+10.3 Parasitics
+---------------
+
+The ASAP7 kit has one set of extraction rules, which holds a single model,
+and has no per-corner rules (the sign-off tool's timing notes say the
+same). Each corner's SPEF is extracted with that model, so the three files
+of a level are identical byte for byte, and each carries the same
+resistance and capacitance on every net as the flow's own final
+extraction. Only the file name tells the corners apart, and all
+difference in delay between corners comes from the Liberty. The files are
+kept per corner so that a flow that reads one a corner finds each.
+
+The top's SPEF holds the top's nets alone, with the lanes and SRAMs as
+cells. Flat timing of the strip reads the lane's SPEF once for each of
+``u_lane0`` to ``u_lane3`` below the top's.
+
+10.4 Netlists
+-------------
+
+``LEVEL.v`` is the final netlist as the flow writes it. ``LEVEL.pg.v`` is
+the same netlist with ``VDD`` and ``VSS`` ports and every cell's, SRAM's
+and lane's supply pins connected. Both leave out the tap and filler cells,
+which hold no devices and of which the kit's cell netlists have no filler.
+
+10.5 Manifest
+-------------
+
+``MANIFEST.txt`` has one line a view: the file, its size in bytes, its
+SHA-256 and, for a link, the build file that it points to. It is written
+again on every call. A view that cannot be made must be given with its
+reason on make's command line or in ``scripts/handoff.mk``, as
+``handoff_reason.LEVEL.VIEW=REASON``, and the manifest then lists the
+reason in its place. Any other view that is missing fails the target.
+Every view of both levels is made at present, 24 a level.

@@ -1,0 +1,6 @@
+# ============================================================================
+# handoff.tcl    Receiver strip netlists and parasitics for the hand-off
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib handoff.tcl]
