@@ -361,24 +361,26 @@ clock. They are listed below with what holds each.
      - held by
    * - RF2, RS3
      - ``core_clk``, rise to fall and fall to rise
-     - Nothing yet (section 6). The margins of the Migmatite-FEC receiver
+     - No proof or assertion (section 6). The margins of the Migmatite-FEC receiver
        specification, section 7.3, are estimates on the SRAM's
        typical-only Liberty.
    * - RF6, RS8 for ``laneN_rst_n``, with RF8 and RS10
      - ``laneN_clk`` to the partition's ``lane_rst_n`` pin, whose model
        checks it against ``lane_clk`` (and ``core_clk``)
-     - In ``func``, by the partition's crossings check, which finds
-       ``lane_rst_n`` reaching the two-stage reset synchronizers of both
-       sides (scheme ``reset``), passed in run 20 (Run record: sign-off of
-       both levels, section 4). Testbench run ``lane_reset`` asserts lane
-       2's reset in mid-traffic and checks the RESET answers, the cut
-       codeword (``no codeword was read across the lane reset, so the cut
-       was not checked``) and the relock. Neither times the release; the
-       synchronizer holds it. In ``shift``, nothing yet (section 6).
+     - In ``func``, by the partition's crossings check, whose item
+       ``reset/lane_rst_n`` finds all 5 crossings of ``lane_rst_n`` ending
+       in the two-stage reset synchronizers of the lane and core sides. It
+       passed in run 20 (Run record: sign-off of both levels, section 4)
+       and in run 23 (fec_lane sign-off). The check is of structure alone.
+       Testbench run ``lane_reset`` asserts lane 2's reset in mid-traffic
+       and checks the RESET answers, the cut codeword (``no codeword was
+       read across the lane reset, so the cut was not checked``) and the
+       relock, and passed in run 23. Neither run times the release, which
+       the synchronizers make safe. In ``shift``, nothing (section 6).
    * - RF7, RS9 with RF8 and RS10
      - ``ring_clk``, from ``port_id`` to the top ring node and the
        partitions' ``node_id`` pins
-     - Nothing yet (section 6).
+     - No proof or assertion (section 6).
 
 6. Open items
 =============
