@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-THREADS     ?= 4
+THREADS     ?= 8
 BUILD       ?= build
 CONSTRAINTS ?= constraints
 SCAN_DIR    ?= flow/scan
@@ -253,15 +253,16 @@ image-rx: $(RX)/final.def $(LANE)/fec_lane.lef scripts/layout_image.py
 # Every level to GDS, then a whole run of each, the lane first since the
 # top's levels check reads its verdict. The top is run whatever the lane's
 # verdict, and the target fails if either fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# renews runs/signoff.csv. The project's own checks and the hand-off views
+# follow.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: gds-lane abstract-lane gds-rx
 	@status=0; \
-	$(SIGNOFF) run signoff/fec_lane.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/fec_rx.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts shift-rx || status=1; \
+	$(SIGNOFF) run signoff/fec_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fec_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts shift-rx handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -293,11 +294,11 @@ shift-lane: $(LANE)/place.def
 shift-rx: $(RX)/final.def
 	python3 $(SCAN_DIR)/shift_check.py fec_rx $(RX)/final.v $(RX)/reports/scan_chains.rpt $(RX)/shift
 
-# The testbench with mutants, the flow through placement of the lane
-# partition with its checks, equivalence, and the early sign-off of both
-# levels
+# The testbench with mutants, the flow through placement of both levels
+# with their floorplan checks and failing cases, equivalence, and the early
+# sign-off of both levels
 ci: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
-    equiv-lane shift-lane four-state early-lane early-rx-netlist
+    equiv-lane shift-lane four-state early-lane early-rx-netlist check-floorplan-rx check-floorplan-rx-bad
 
 # ----------------------------------------------------------------------------
 # Housekeeping
