@@ -257,7 +257,7 @@ edge of its own domain's clock after that ring edge.
 The latency of each kind of access on an idle ring is given below, from the
 ``ring_clk`` edge at which the west port takes the request to the edge that
 drives the response onto ``ring_out``. It is the same at every node, and was
-measured in the registers and lane_reset runs of the testbench (run 23). A
+measured in the registers and lane_reset runs of the testbench (run 26). A
 busy ring adds the cycles in which the answering node has a message to
 forward.
 
@@ -348,7 +348,7 @@ keeps delivering all four lanes while any reset is asserted.
 The table below gives the top's ``STATUS`` bits for lane N as a read
 samples them at each rising ``core_clk`` edge after a lane reset. Edge 0 is
 the first one after ``laneN_rst_n`` falls while the top runs, and the edges
-were measured in the lane_reset run of the testbench (run 23).
+were measured in the lane_reset run of the testbench (run 26).
 
 .. table:: top STATUS after a lane reset
 

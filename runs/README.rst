@@ -38,6 +38,9 @@ that decided something follows the table in its own file.
    20  fec_lane          sign-off 0553798   +64.8    0        +1.4     0        0     2,586        signoff.rst
    21  fec_rx            sign-off 0553798   +46.9    0        +1.9     0        0     4,244        signoff.rst
    22  fec_decoder       gatesim  f5a75a1   n/a      n/a      n/a      n/a      n/a   n/a          gatesim.rst
+   25  fec_lane          function 5e7cfc5   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   26  fec_lane          function a043c47   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   27  fec_rx            function a043c47   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
