@@ -110,8 +110,25 @@ between strips or another route past the edge.
 
 The strip budgets 2.5 ns of the 5 ns ring period on each side of a seam
 (section 5), so the seam's wire and the ``ring_clk`` skew between two
-neighbours must fit in the slack that the two strips leave. That slack is
-given in section 4.
+neighbours must fit in the slack that the two strips leave. In run 24
+(fec_rx sign-off) the strip left the slack below in ``func``. The two
+sides of a seam add.
+
+.. table:: ring port slack, run 24
+
+   ================ ================ ============= ============
+   ports            check            SS (ps)       FF (ps)
+   ================ ================ ============= ============
+   ``ring_out_*``   setup            2,272.5       2,361.6
+   ``ring_in_*``    setup            1,930.4       2,150.9
+   ``ring_out_*``   hold             120.2         65.3
+   ``ring_in_*``    hold             88.4          40.5
+   ================ ================ ============= ============
+
+A seam's wire delay plus the lead of the western strip's ``ring_clk`` over
+the eastern one's must therefore stay under 4.2 ns, and the eastern strip's
+clock may lag the western one's by at most 105.8 ps at FF, plus the seam's
+least wire delay.
 
 A strip whose ring is in reset ignores ``ring_in`` and holds
 ``ring_out_valid`` low, which cuts the ring for every strip east of it.
@@ -139,8 +156,45 @@ arrival of its clock at the strip's registers.
 In ``shift`` one tester clock drives all seven clock pins, and the strip is
 timed with their edges coinciding at the pins.
 
-The insertion delay and skew measured through both levels will be given
-here from run 24, which has not ended yet.
+The mean arrival of each clock at the registers of each level is given
+below, with the spread from the earliest to the latest register. The
+partition's figures count from its own pins, and the top's from the
+strip's pins, with the partitions as their timing models.
+
+.. table:: clock arrival at the registers
+
+   ================ ============ ============= ============= =============== ==================
+   clock            level        mean, SS (ps) mean, FF (ps) spread, SS (ps) run
+   ================ ============ ============= ============= =============== ==================
+   ``lane_clk``     ``fec_lane`` 155.1         90.6          150.7 to 161.2  23 (fec_lane
+                                                                             sign-off)
+   ``core_clk``     ``fec_lane`` 131.9         78.7          127.8 to 136.2  23 (fec_lane
+                                                                             sign-off)
+   ``ring_clk``     ``fec_lane`` 111.1         70.7          109.8 to 111.7  23 (fec_lane
+                                                                             sign-off)
+   ``core_clk``     ``fec_rx``   245.6         145.7         237.6 to 284.9  24 (fec_rx
+                                                                             sign-off)
+   ``ring_clk``     ``fec_rx``   240.8         147.4         239.7 to 242.0  24 (fec_rx
+                                                                             sign-off)
+   ================ ============ ============= ============= =============== ==================
+
+The insertion and skew through both levels at once, from each pin of the
+strip to every register of the top and of the four partitions, is
+missing. The clock-tree check that measures it runs after both sign-offs,
+and it did not run after runs 23 and 24, so the targets of 350 ps and
+80 ps for the lane clocks and 600 ps and 100 ps for ``core_clk`` are not
+confirmed on this layout.
+
+The MAC and SerDes ports leave the margins that follow, which are all that
+the chip's tree and routes may take. The MAC outputs hold by 23.6 ps beyond
+the MAC's 40 ps at FF, so the MAC's flops may be clocked at most 23.6 ps
+(plus the least wire delay) later than the strip's mean core arrival,
+which is 145.7 ps after the pin at FF. They may be clocked at most
+213.8 ps earlier than that arrival at SS, where it is 245.6 ps. The SerDes
+inputs keep 425.2 ps of setup and 17.0 ps of hold slack at SS (24.5 ps at
+FF) inside the window of 60 to 380 ps, which bounds the mismatch that the
+chip may add between ``laneN_clk`` and ``laneN_rx_data``. These slacks are
+from run 24 (fec_rx sign-off) in ``func``.
 
 5. Port budgets
 ===============
@@ -222,8 +276,25 @@ The static drop limit is 3% per rail, shared between the levels because
 their drops add. A partition may drop 1.0% from its M5 straps, and the top
 2.0% from its M7 straps, with the partitions' current included. On the
 limits the two levels take the whole 3%, and nothing is left to the chip's
-grid above the M7 pins. The measured drops will be given here from runs 23
-and 24, which have not ended yet.
+grid above the M7 pins. The drops measured with ideal supplies at each
+level's pins are given below.
+
+.. table:: static drop, worst rail
+
+   ============ ========= ================= ================================ ==================
+   level        limit     measured          worst place                      run
+   ============ ========= ================= ================================ ==================
+   ``fec_lane`` 1.0%      0.25% (1.75 mV),  VSS, a lane clock buffer         23 (fec_lane
+                          VDD 0.21%                                          sign-off)
+   ``fec_rx``   2.0%      1.69% (11.8 mV),  VSS, at the SRAM of slice 1      24 (fec_rx
+                          VDD 1.55%                                          sign-off)
+   ============ ========= ================= ================================ ==================
+
+The two worst figures add to 1.94%, which bounds the drop at any cell and
+leaves 1.06% of the 3% to the chip's grid on this layout. The top's figure
+carries each partition at the 8.10 mW of run 23 and each SRAM at its
+4 mW, and the strip draws 175.7 mW on the sustained workload at TT
+(run 24). The SRAM power is an estimate.
 
 7. Resets
 =========
@@ -290,6 +361,11 @@ lane chains' ``scan_in`` pins run from x 5.052 + 101.952 k to
 rising-edge and falling-edge core flops, and the falling-edge core flops
 pass to the ring without one.
 
+The 16 chains of the strip and the 12 of the partition last shifted with
+their lengths in the scan shift simulation after run 19 (Run record:
+sign-off of both levels, section 4). That simulation did not run on the
+layout of runs 23 and 24 (section 9).
+
 In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
 take one 100 MHz tester clock, and the tester holds the resets. The tester
 must drive ``scan_in`` within 2.5 ns after the clock edge and sample
@@ -305,6 +381,23 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 * The half-cycle SRAM paths assume a ``core_clk`` duty cycle within 5% of
   the period, which nothing has checked.
 * The ring pins of abutted strips do not meet (section 3).
+* Run 24 (fec_rx sign-off) failed its clock slew: 106 of 4,932 clock pins
+  of the top exceed 60 ps at TT, worst 77.9 ps at ``u_slice7``. Its
+  constrained check failed on the 65 ``ring_in`` ports, whose hold the
+  shift constraints cut at the partition models. The record check of
+  both runs failed on figures that moved since the last recorded runs,
+  and the strip's levels check failed because the partition's verdict is
+  FAIL on its record alone.
+* The checks that follow both sign-offs ran only in part. Flat timing
+  passed in ``func`` at SS, TT and FF and in ``shift`` at SS, with its
+  summary unwritten. The ``shift`` sessions at TT and FF, the clock-tree
+  check, the hold-buffer report, the threshold-voltage mix, the
+  four-state simulation and the strip's scan shift simulation did not
+  run. The insertion through both levels (section 4) and the chain
+  lengths as shifted are therefore not measured on this layout.
+* Both runs took the layout built at commit 790ef31 and the testbench of
+  commit a043c47. The strip's sign-off was started again after a first
+  attempt, at commit 3f5fd86, whose design inputs are those of 790ef31.
 
 10. Hand-off views
 ==================
