@@ -216,8 +216,10 @@ loosen.
    ``laneN_rx_data``          shift    ``laneN_clk``  input 60      input 380    no
    ``mac_*``                  func     ``core_clk``   output -40    output 425   yes
    ``mac_*``                  shift    ``core_clk``   output -40    output 425   no
-   ``ring_in_*``              both     ``ring_clk``   input 0       input 2500   func
-   ``ring_out_*``             both     ``ring_clk``   output 0      output 2500  func
+   ``ring_in_*``              func     ``ring_clk``   input 0       input 2500   yes
+   ``ring_in_*``              shift    ``ring_clk``   input 0       input 2500   no
+   ``ring_out_*``             func     ``ring_clk``   output 0      output 2500  yes
+   ``ring_out_*``             shift    ``ring_clk``   output 0      output 2500  no
    ``scan_in[0]`` to ``[47]`` func     ``laneN_clk``  input 0       input 100    no
    ``scan_in[48]`` to         func     ``core_clk``   input 0       input 100    no
    ``[63]``
@@ -322,8 +324,9 @@ following:
 
 * ``port_id`` is tied, and ``scan_enable`` and ``test_mode`` are held low,
   before any reset is released and for as long as the strip operates.
-* Every reset reaches its synchronizers within 941 ps of its pin, and has
-  no hold requirement.
+* A reset may change at any time against its clock. The strip bounds its
+  own path from each reset pin to every synchronizer to 941 ps, so the
+  chip's reset nets have no timing to meet at the pins.
 * The ring resets of all strips on one ring are released together, because
   a strip in ring reset cuts the ring (section 3).
 * In ``test_mode`` the synchronizers pass each reset straight through, and
