@@ -122,16 +122,16 @@ set_output_delay {*}$ring_clock -min 0    [get_ports ring_out_*]
 # ============================================================================
 
 # Shift selects the scan input at every flop, so a functional crossing keeps
-# its bound of one core period and loses its hold check only at the data
-# pins that it reaches: every register data pin of the capturing clock but
-# the scan input and scan enable. Chain hops between domains end on scan
+# its bound of one core period and loses its hold check only at the D pins
+# of the capturing clock's flops and latches. The partitions' and SRAMs'
+# pins keep their hold checks, and no crossing ends on them. Chain hops between domains end on scan
 # inputs, so they stay timed for setup and hold. Each hop leaves a lockup
 # latch opened by the launching clock's falling edge, which gives it half a
 # shift cycle of hold margin, and this keeps that claim checked.
 proc functional_data_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
-    if {![regexp {/(SI|SE)$} [get_full_name $pin]]} {
+    if {[regexp {/D$} [get_full_name $pin]]} {
       lappend pins $pin
     }
   }

@@ -73,10 +73,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM takes its read clock from the leaf net of the nearest rising-edge
-# slice register, and its write clock from an inverter of its own beside
-# its pins, on the same leaf
+# Each SRAM takes its read clock from a buffer and its write clock from an
+# inverter, both of its own beside its pins, on the leaf net of the nearest
+# rising-edge slice register. The read clock pin alone loads 25 fF, which
+# took a leaf to 78 ps of slew at TT when it hung on the leaf directly.
 set inverter_master [[ord::get_db] findMaster $sram_inverter]
+set buffer_master   [[ord::get_db] findMaster $sram_read_buffer]
 foreach sram $srams {
   set pin_box [[$sram findITerm rclk] getBBox]
   set best {}
@@ -99,19 +101,26 @@ foreach sram $srams {
   if {$best eq ""} {
     error "no core clock leaf near [$sram getName]"
   }
-  [$sram findITerm rclk] connect $best
-
   set name [string map {. _} [$sram getName]]
+  set outside [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+  set offset [expr {$outside * round(2 * $sram_halo * [$block getDbUnitsPerMicron])}]
+
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_read_buffer]
+  set read_net [odb::dbNet_create $block ${name}_read_clock]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $read_net
+  [$sram findITerm rclk] connect $read_net
+  set pin_box [[$sram findITerm rclk] getBBox]
+  $buffer setLocation [expr {[$pin_box xCenter] + $offset}] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+
   set inverter [odb::dbInst_create $block $inverter_master ${name}_write_inverter]
   set write_net [odb::dbNet_create $block ${name}_write_clock]
   [$inverter findITerm A] connect $best
   [$inverter findITerm Y] connect $write_net
   [$sram findITerm wclk] connect $write_net
   set pin_box [[$sram findITerm wclk] getBBox]
-  set outside [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-  $inverter setLocation \
-    [expr {[$pin_box xCenter] + $outside * round(2 * $sram_halo * [$block getDbUnitsPerMicron])}] \
-    [$pin_box yCenter]
+  $inverter setLocation [expr {[$pin_box xCenter] + $offset}] [$pin_box yCenter]
   $inverter setPlacementStatus PLACED
 }
 detailed_placement

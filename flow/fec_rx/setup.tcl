@@ -101,10 +101,12 @@ set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_max_skew_ps    60
 set sram_inverter      INVx3_ASAP7_75t_L
+set sram_read_buffer   BUFx8_ASAP7_75t_L
 set hold_margin_ps     0
 
 # The top's ECO routes every signal net again (see final.tcl), which moves
-# hold by up to 3 ps from the extraction that it repaired against, so the
-# ECO aims 3 ps past zero
+# hold from the extraction that it repaired against. A lockup latch into a
+# falling-edge slice flop, whose hold margin is only the latch's delay, came
+# out 4.9 ps below its target, so the ECO aims 6 ps past zero.
 set route_hold_ps      0
-set eco_hold_ps        3
+set eco_hold_ps        6
