@@ -222,7 +222,7 @@ check-floorplan-bad: $(LANE)/place.def
 	@echo "check_floorplan failed the damaged floorplan, as it must"
 
 # A copy of the placed strip with a cell in a channel, another under a
-# partition and one channel left open must fail the channel check
+# partition, one channel left open and a ring pin off its twin must fail
 check-floorplan-rx-bad: $(RX)/place.def $(LANE)/fec_lane.lef
 	@mkdir -p $(RX)/logs
 	CHECK_LEVEL=fec_rx CHECK_DEF=$< BAD_DEF=$(RX)/bad.def $(OPENROAD) -exit -no_splash \
@@ -233,6 +233,8 @@ check-floorplan-rx-bad: $(RX)/place.def $(LANE)/fec_lane.lef
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	@grep "FAIL channels" $(RX)/logs/check_floorplan.bad.log \
 	  || { echo "check_floorplan missed the channels"; exit 1; }
+	@grep "FAIL ring_seam" $(RX)/logs/check_floorplan.bad.log \
+	  || { echo "check_floorplan missed the ring seam"; exit 1; }
 	@for fault in "cells in channels" "cells under partitions" "channels under hard blockages"; do \
 	  grep -q "$$fault" $(RX)/logs/check_floorplan.bad.log \
 	    || { echo "check_floorplan missed $$fault"; exit 1; }; done

@@ -324,6 +324,47 @@ check channels {
 }
 
 # ----------------------------------------------------------------------------
+# Ring seam
+# ----------------------------------------------------------------------------
+
+# Strips abut west to east, so each ring_out pin must stand at the height
+# and on the layer of its ring_in twin
+check ring_seam {
+  if {$design ne "fec_rx"} {
+    puts [format "INFO %-12s the ring ends at the strip" ring_seam]
+  } else {
+    set faults {}
+    set pairs 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![regsub {^ring_in_} $name ring_out_ twin]} {
+        continue
+      }
+      set other [$block findBTerm $twin]
+      if {$other eq "NULL"} {
+        lappend faults "$twin missing"
+        continue
+      }
+      incr pairs
+      set in_pin  [lindex [$bterm getBPins] 0]
+      set out_pin [lindex [$other getBPins] 0]
+      set in_box  [lindex [$in_pin getBoxes] 0]
+      set out_box [lindex [$out_pin getBoxes] 0]
+      if {[$in_box yMin] != [$out_box yMin] || [$in_box yMax] != [$out_box yMax]
+          || [[$in_box getTechLayer] getName] ne [[$out_box getTechLayer] getName]
+          || [$in_box xMin] != [$die xMin] || [$out_box xMax] != [$die xMax]} {
+        lappend faults $name
+      }
+    }
+    if {$pairs == 0} {
+      lappend faults "no ring ports"
+    }
+    verdict ring_seam [expr {[llength $faults] == 0}] \
+      "$pairs ring pin pairs, [llength $faults] faults [lrange $faults 0 2]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 
 # At the strip: a buffer moved into the first channel, another under lane 0,
-# and the first channel's blockage removed
+# the first channel's blockage removed and one ring pin moved off its twin
 if {$design eq "fec_rx"} {
   set lane [[$block findInst [lindex $lane_instances 0]] getBBox]
   set moved 0
@@ -27,6 +27,10 @@ if {$design eq "fec_rx"} {
     }
   }
   odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
+
+  # ring_out_valid one track off its ring_in twin
+  set y [microns [[[$block findBTerm ring_out_valid] getBBox] yMin]]
+  place_pin -pin_name ring_out_valid -layer $pin_layer_ew -location [list [microns [$die xMax]] [expr {$y + 0.288}]] -force_to_die_boundary
 } else {
   # SerDes bit 0 on the north edge
   set port "rx_data\[0\]"

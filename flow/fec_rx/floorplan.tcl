@@ -182,18 +182,22 @@ foreach bterm [$block getBTerms] {
 puts "ports under lane pins: $south"
 
 # The ring enters at the west end of the band and leaves at the east end.
-# The static inputs sit west, and the top's own scan chains are split
-# between the two ends.
+# Each ring_in bit stands at the same height as its ring_out bit, so that
+# strips placed side by side meet pin to pin. The static inputs and the
+# top's own scan chains share the rest of each end.
 set top_scan_in  [lrange [bus_bits scan_in] [expr {$lane_count * $lane_chain_count}] end]
 set top_scan_out [lrange [bus_bits scan_out] [expr {$lane_count * $lane_chain_count}] end]
 set half [expr {[llength $top_scan_in] / 2}]
-set west [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data] \
-  [bus_bits port_id] scan_enable test_mode \
+set ring_in  [concat ring_in_valid [bus_bits ring_in_data]]
+set ring_out [concat ring_out_valid [bus_bits ring_out_data]]
+set west [concat ring_clk ring_rst_n [bus_bits port_id] scan_enable test_mode \
   [lrange $top_scan_in 0 [expr {$half - 1}]] [lrange $top_scan_out 0 [expr {$half - 1}]]]
-set east [concat ring_out_valid [bus_bits ring_out_data] \
-  [lrange $top_scan_in $half end] [lrange $top_scan_out $half end]]
-spread_pins $west west $pin_layer_ew $band_y [expr {$band_y + $band_height}]
-spread_pins $east east $pin_layer_ew $band_y [expr {$band_y + $band_height}]
+set east [concat [lrange $top_scan_in $half end] [lrange $top_scan_out $half end]]
+set ring_top [expr {$band_y + $band_height * [llength $ring_in] / ([llength $ring_in] + [llength $west])}]
+spread_pins $ring_in west $pin_layer_ew $band_y $ring_top
+spread_pins $ring_out east $pin_layer_ew $band_y $ring_top
+spread_pins $west west $pin_layer_ew $ring_top [expr {$band_y + $band_height}]
+spread_pins $east east $pin_layer_ew $ring_top [expr {$band_y + $band_height}]
 
 check_pins [file join $report_dir floorplan.pins.rpt]
 
