@@ -264,14 +264,14 @@ signoff: gds-lane abstract-lane gds-rx
 	@status=0; \
 	$(SIGNOFF) run signoff/fec_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fec_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts shift-rx handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts shift-lane-final shift-rx handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: model-check function-lane function-rx equiv-lane shift-lane shift-rx ci
+.PHONY: model-check function-lane function-rx equiv-lane shift-lane shift-lane-final shift-rx ci
 
 # Reference model self-test, and the committed cases against a fresh run
 model-check:
@@ -289,9 +289,13 @@ function-rx:
 equiv-lane: $(LANE)/place.def
 	$(call equiv_run,fec_lane,$(LANE)/place.v,$(LANE)/equiv,$(LANE))
 
-# Shift through every chain of the placed partition, and of the final top
+# Shift through every chain of the placed and the final partition, and of
+# the final top
 shift-lane: $(LANE)/place.def
 	python3 $(SCAN_DIR)/shift_check.py fec_lane $(LANE)/place.v $(LANE)/reports/scan_chains.rpt $(LANE)/shift
+
+shift-lane-final: $(LANE)/final.def
+	python3 $(SCAN_DIR)/shift_check.py fec_lane $(LANE)/final.v $(LANE)/reports/scan_chains.rpt $(LANE)/shift_final
 
 shift-rx: $(RX)/final.def
 	python3 $(SCAN_DIR)/shift_check.py fec_rx $(RX)/final.v $(RX)/reports/scan_chains.rpt $(RX)/shift
