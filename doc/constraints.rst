@@ -162,9 +162,9 @@ keep their functional budgets, so their hold is checked on the same trees.
      - As LF9.
 
 The functional data pins of a clock are found by the procedure
-``functional_data_pins`` in the shift constraints: every data pin of a
-register clocked by that clock, except the scan input ``SI`` and the scan
-enable ``SE``. A chain hop between domains ends on a scan input, so it
+``functional_data_pins`` in the shift constraints: the D pins of the flops
+and latches clocked by that clock. The scan input ``SI``, the scan enable
+``SE`` and the pins of partitions and SRAMs keep their hold checks. A chain hop between domains ends on a scan input, so it
 stays timed for setup and hold. Each hop leaves a lockup latch that the
 launching clock opens on its falling edge, which gives it half a shift cycle
 of hold margin, and the hold check keeps that margin measured.
@@ -306,16 +306,12 @@ timed. It leaves a lockup latch opened by the launching clock's falling
 edge, or a falling-edge flop, which gives it half a shift cycle of hold
 margin.
 
-Note that the four partitions are timing models at this level, and each
-model counts as a register of every clock. In the sign-off session, with
-the clock trees propagated, the functional data pins of ``core_clk`` and
-of ``ring_clk`` therefore both take in every data pin of ``u_lane0`` to
-``u_lane3``, as the constraints read back in run 24 (fec_rx sign-off)
-show. RS6 and RS7 then also release hold on paths inside one clock:
-``ring_clk`` into each partition's ``ring_in_valid``, ``ring_in_data`` and
-``ring_srst`` pins, and ``core_clk`` into its ``core_read`` and
-``core_srst`` pins. Run 24's constrained check failed on the first of
-these, at the 65 ``ring_in`` ports (section 6).
+The partitions are timing models at this level, and their pins count as
+data pins of registers of both clocks. Because the procedure takes D pins
+alone, those pins keep their hold checks in ``shift``. An earlier form that
+took every data pin but ``SI`` and ``SE`` also cut the hold of the 65
+``ring_in`` ports into the partitions, and run 24 (fec_rx sign-off) failed
+its constrained check on them. Run 35 (fec_rx sign-off) passes it.
 
 4. Flat timing
 ==============
@@ -392,11 +388,6 @@ clock. They are listed below with what holds each.
      - ``ring_clk``, from ``port_id`` to the top ring node and the
        partitions' ``node_id`` pins
      - No proof or assertion (section 6).
-   * - RS6, RS7 at the partition models
-     - ``ring_clk`` into ``u_laneN/ring_in_*`` and ``u_laneN/ring_srst``,
-       ``core_clk`` into ``u_laneN/core_read`` and ``u_laneN/core_srst``
-     - No proof or assertion (section 6). These paths are not crossings,
-       and the exception reaches them only through the models.
 
 6. Open items
 =============
@@ -415,9 +406,3 @@ testbench assertion behind them:
 * RF7 and RS9 assume that ``port_id`` is tied. The testbench ties it to a
   constant and run ``registers`` reads it back in ``NODE_ID``, which does
   not cover a change of ``port_id``.
-* RS6 and RS7 leave the hold of the ring input, the ring and core resets
-  and ``core_read`` at the partitions' pins untimed in ``shift``, where
-  nothing shows that it holds. In run 24 (fec_rx sign-off) the
-  constrained check failed its ``port_hold`` item on the 65 ``ring_in``
-  ports for this reason. The same paths are timed in ``func``, where
-  they hold (by 40.5 ps at FF on ``ring_in`` in run 24).

@@ -12,8 +12,10 @@ Migmatite-FEC design review
 The plan of the receiver was reviewed twice before design work. Each finding
 below is a fault shown with a concrete failing case. The fixes are carried
 into the Migmatite-FEC receiver specification and the Migmatite-FEC receiver
-interface datasheet. No covering run has been made yet, so no row is closed
-by a passing run.
+interface datasheet. The last column of each table gives the run of the run
+table that covers the row and its result. Run 34 is the whole sign-off run
+of ``fec_lane`` at commit 0a86b51, run 36 that of ``fec_rx`` at commit
+e9c7ca0, and run 37 holds the project's own checks of the same layouts.
 
 2. First review
 ===============
@@ -22,13 +24,14 @@ The findings of the first review are listed below. All ten are fixed.
 
 .. list-table:: first review
    :header-rows: 1
-   :widths: 5 8 32 32 23
+   :widths: 5 7 28 28 18 14
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - run and result
    * - R1
      - high
      - Lane 0 leads lane 3 by 2.5 ns. Lane 3's head completes up to one word
@@ -44,6 +47,7 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench runs skew_fast and skew_slow at several phases, and skew_over
        just past the limit, where loss of deskew is reported and no data is
        corrupted.
+     - Runs 34 and 36, bench: all twelve runs pass.
    * - R2
      - high
      - Choosing ``EB_DEPTH`` to come nearest a cell count picks 6 when
@@ -54,6 +58,7 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench runs skew_fast and skew_slow at the committed depth. The
        measured partition size in the size table of the receiver
        specification (section 11).
+     - Runs 34 and 36, bench pass. Measured size in section 11 of the specification (run 34).
    * - R3
      - medium
      - The top releases codeword N at a + 1 and reads head status that still
@@ -65,6 +70,7 @@ The findings of the first review are listed below. All ten are fixed.
        its first word, so codewords leave back to back.
      - Bench run workload, whose ``FIGURE symbols_per_cycle`` must read 80.
        Bench run skew_fast, with the lanes 100 ppm fast and no overflow.
+     - Run 36: ``bench_symbols_per_cycle`` 80, goal met.
    * - R4
      - high
      - Four partitions of 97 um with 4 um channels span the full 400 um and
@@ -76,6 +82,7 @@ The findings of the first review are listed below. All ten are fixed.
        ends of the top band, and the die grows at 5:1 to 420 x 84 um.
      - Floorplan check (``scripts/check_floorplan``) for pin sides,
        keep-outs and the strip. Sign-off of ``fec_rx``, electrical check.
+     - Floorplan check of the layout of run 36: passes. Run 36: electrical check passes.
    * - R5
      - medium
      - The outline is sized from the first synthesis and the flops are
@@ -87,6 +94,7 @@ The findings of the first review are listed below. All ten are fixed.
        redrawn around it.
      - Floorplan check (``scripts/check_floorplan``), placed utilization of
        each partition after scan insertion and after routing.
+     - Run 34: 65.1% routed, from 57.5% sized after the scan swap.
    * - R6
      - medium
      - The MAC needs 40 ps of hold and the uncertainty adds 10 ps. At FF an
@@ -97,6 +105,7 @@ The findings of the first review are listed below. All ten are fixed.
        each MAC output is a delay cell, so one cell serves both purposes.
      - Sign-off of ``fec_rx``, hold at FF and TT on ``mac_*``. Hold-buffer
        report by cause.
+     - Run 36: hold met at FF and TT in both modes. Hold-buffer report: MAC delay cells 4.86% of the strip against 3% planned, total 5.59% of 10%.
    * - R7
      - medium
      - Scan on ASAP7 needs about 0.28 hold buffers a flop. For 2,750 flops in
@@ -105,6 +114,7 @@ The findings of the first review are listed below. All ten are fixed.
      - The shift line is 2.5% in each partition and 3% at the top.
      - Hold-buffer report by cause after the first routed pass. Scan shift
        simulation through every chain.
+     - Hold-buffer report: shift 3.01% in each partition (2.5% planned) and 0.67% at the strip (3%), totals 5.00% and 5.59%. Run 37: shift simulation through all 64 chains passes.
    * - R8
      - high
      - Lane 2 is reset alone with its write pointer at 6 (Gray 0101). The
@@ -121,6 +131,7 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench runs lane_reset, core_reset and ring_reset, each resetting one
        domain alone in mid-traffic, with an access in the first cycle after
        the reset ends.
+     - Runs 34 and 36, bench: lane_reset, core_reset and ring_reset pass.
    * - R9
      - medium
      - After a core reset the SRAM read address trails the write address, so
@@ -133,6 +144,7 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench run core_reset. Gate-level simulation from random and all-ones
        starts. Four-state simulation, in which no control output is unknown
        after reset.
+     - Run 36: bench core_reset and gate-level simulation pass. Run 37: four-state simulation passes.
    * - R10
      - medium
      - Falling-edge read address copies swapped to the rising-edge ``SDFH``
@@ -142,10 +154,12 @@ The findings of the first review are listed below. All ten are fixed.
        paths with about 450 ps of tree difference.
      - Falling-edge flops become ``SDFL``. A change of edge in a chain is
        treated as a change of domain and gets a lockup latch. The crossing
-       exceptions of ``func`` also stand in ``shift``, because
-       ``scan_enable`` selects the scan input at every flop that they reach.
+       bounds of ``func`` also stand in ``shift``, and their hold exceptions
+       end at the D pins that the crossings reach, so every chain hop stays
+       timed for hold.
      - Scan shift simulation through every chain, with each chain's length
        checked. Sign-off, hold in ``shift``.
+     - Run 37: shift simulation through every chain and the hop check pass. Runs 34 and 36: hold in ``shift`` met at every corner.
 
 The first review also worked through the following and found them sound: the
 shuffle, the lane weights and Horner step for roots alpha^0 to alpha^3, the
@@ -156,18 +170,18 @@ and lockup latches on chain hops from lane to core.
 3. Second review
 ================
 
-The cases of the second review are listed below with their status.
+The cases of the second review are listed below. All six are fixed.
 
 .. list-table:: second review
    :header-rows: 1
-   :widths: 5 8 24 30 18 15
+   :widths: 5 7 24 28 18 18
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
-     - status
+     - run and result
    * - C1
      - high
      - The switch places 144 receivers on one register ring, and all of them
@@ -176,7 +190,7 @@ The cases of the second review are listed below with their status.
        is {``port_id``, node}. Requests for another port are forwarded
        unchanged.
      - Bench run registers.
-     - fixed
+     - Runs 34 and 36, bench registers: pass.
    * - C2
      - high
      - Deskew has no way out when the lanes lock on different markers, or
@@ -186,7 +200,7 @@ The cases of the second review are listed below with their status.
        which flushes all four lanes.
      - Bench runs skew_over, relock, and lane_reset, in which the reset lane
        locks on a later marker than the others.
-     - fixed
+     - Runs 34 and 36, bench: skew_over, relock and lane_reset pass.
    * - C3
      - high
      - A skew of 2.5 ns is 2.66 words, more than the two words of a
@@ -196,7 +210,7 @@ The cases of the second review are listed below with their status.
        deskew starts only when all four heads carry it.
      - Bench runs skew_fast and skew_slow, which deskew again after a core
        reset with 2.5 ns of lane skew, and core_reset.
-     - fixed
+     - Runs 34 and 36, bench: skew_fast, skew_slow and core_reset pass.
    * - C4
      - high
      - The worst-case buffer need is 10.16 entries against 10 (skew 2.66,
@@ -210,7 +224,7 @@ The cases of the second review are listed below with their status.
        period. The need is then 9.86 of 10 entries (Migmatite-FEC receiver
        specification, section 6.3).
      - Bench runs skew_fast and skew_slow.
-     - fixed
+     - Runs 34 and 36, bench: skew_fast and skew_slow pass.
    * - C5
      - medium
      - A lane reset in the middle of a codeword leaves the top with part of
@@ -218,7 +232,7 @@ The cases of the second review are listed below with their status.
      - A started codeword always completes with both beats, and is flagged
        uncorrectable when any of its words was lost.
      - Bench run lane_reset.
-     - fixed
+     - Runs 34 and 36, bench lane_reset: pass.
    * - C6
      - medium
      - The top's share of the drop limit (2.0%) leaves out the partitions'
@@ -226,5 +240,5 @@ The cases of the second review are listed below with their status.
      - The top's sign-off drop check adds to each partition instance the
        power of that partition's own sign-off run on the sustained
        workload, so the partitions' current is carried.
-     - Sign-off of ``fec_rx``, static IR drop, which has not run yet.
-     - handled by the drop check, not yet run
+     - Sign-off of ``fec_rx``, static IR drop.
+     - Run 36: static drop 1.69% of the supply, within 2.0%.

@@ -21,7 +21,8 @@ north edge twice, first as a speculative copy and nine cycles later as the
 checked word with its corrected and uncorrectable flags. A register ring
 gives access to configuration and status.
 
-The block has about 97,000 instances in two hardened levels. The names below
+The block has 84,269 placed standard cells and 13 SRAMs in two hardened
+levels, with EB_DEPTH = 10, the top of its range (runs 34 and 36). The names below
 are fixed, because the sign-off limits refer to them.
 
 .. table:: design names
@@ -708,8 +709,12 @@ typical-only Liberty are estimates.
    partition outline                                                         100 x 48 um     97.6 x 44.0 um (3)
    partition utilization                                                     58%             57.5%, 61.0% placed (3)
    partition cell area, 4,800 um2 at 58%                                     2,784 um2       2,437 um2 placed (3)
-   partition instances, about 0.14 um2 each                                  20,000          12,338 synth. (1)
-   top's own instances                                                       17,000          16,256 synth. (2)
+   partition instances, about 0.14 um2 each                                  20,000          12,316 synth.,
+                                                                                             15,586 placed (34)
+   top's own instances                                                       17,000          16,239 synth.,
+                                                                                             21,925 placed (36)
+   instances at all levels, four partitions and the top's own                97,000          65,503 synth.,
+                                                                                             84,269 placed (34, 36)
    SRAM row, 13 x 8.36 um                                                    108.7 um        108.7 um (4)
    slice pitch, 420 um x 64 / 800                                            33.6 um         33.1 um (4)
    band area left beside the SRAMs, 420 x 33 um less 13 x 8.36 x 28 um       10,817 um2      to be measured
@@ -728,7 +733,12 @@ typical-only Liberty are estimates.
 The partition outline is sized at 58% from the netlist after the scan swap,
 with the growth from the clock tree, hold buffers and repair measured at the
 first placement. The die is then redrawn at 5:1 around it. The planned size
-is corrected from measurement and is not reached by changing function.
+is corrected from measurement and is not reached by changing function. With
+EB_DEPTH = 10, the top of its range, the planned sizes are now the measured
+ones: 12,316 synthesized and 15,586 placed cells in each partition, 16,239
+synthesized and 21,925 placed cells of the top's own, and 84,269 placed
+cells at all levels against the first cut of 97,000. Placed counts leave out
+taps and fillers.
 
 12. Verification plan
 =====================

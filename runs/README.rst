@@ -38,9 +38,21 @@ that decided something follows the table in its own file.
    20  fec_lane          sign-off 0553798   +64.8    0        +1.4     0        0     2,586        signoff.rst
    21  fec_rx            sign-off 0553798   +46.9    0        +1.9     0        0     4,244        signoff.rst
    22  fec_decoder       gatesim  f5a75a1   n/a      n/a      n/a      n/a      n/a   n/a          gatesim.rst
+   23  fec_lane          sign-off 790ef31   +64.8    0        +1.4     0        0     2,586        closure.rst
+   24  fec_rx            sign-off 3f5fd86*  +164.8   0        +1.2     0        0     3,373        closure.rst
    25  fec_lane          function 5e7cfc5   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    26  fec_lane          function a043c47   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    27  fec_rx            function a043c47   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   28  fec_rx            route    5e7cfc5   -337.0   n/a      n/a      n/a      n/a   n/a          closure.rst
+   29  fec_rx            final    ad90789   +158.5   0        +2.0     0        0     3,373        closure.rst
+   30  fec_rx            final    5e7cfc5   +41.1    0        +2.8     0        0     4,244        closure.rst
+   31  both              hops     3f5fd86   n/a      n/a      n/a      n/a      n/a   n/a          closure.rst
+   32  fec_rx            sign-off 3f5fd86*  +160.0   0        -1.9     n/a      n/a   n/a          closure.rst
+   33  fec_rx            sign-off 0a86b51   +161.5   0        +4.0     n/a      n/a   3,377        closure.rst
+   34  fec_lane          sign-off 0a86b51   +64.8    0        +1.4     0        0     2,586        closure.rst
+   35  fec_rx            sign-off 0a86b51   n/a      n/a      n/a      n/a      n/a   n/a          closure.rst
+   36  fec_rx            sign-off e9c7ca0   +130.2   0        +3.2     0        0     3,375        closure.rst
+   37  both              checks   e9c7ca0   +64.8    0        +1.4     n/a      n/a   n/a          closure.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis

@@ -6,7 +6,7 @@ fec_lane,bench_window_start_ns,1978.28
 fec_lane,cell_area_um2,2586.42
 fec_lane,core_area_um2,3995.5
 fec_lane,die_area_um2,4296.78
-fec_lane,excepted_endpoints,1870
+fec_lane,excepted_endpoints,1846
 fec_lane,exceptions,36
 fec_lane,hold_slack_ns,0.001386
 fec_lane,max_delays_ns,0.941
@@ -16,20 +16,21 @@ fec_lane,setup_slack_ns,0.064761
 fec_lane,synth_cells,12316
 fec_lane,timed_endpoints,15708
 fec_lane,wire_length_um,107020
+fec_rx,aspect_ratio,5.00131
 fec_rx,bench_cycles,3575
 fec_rx,bench_symbols_per_cycle,80
 fec_rx,bench_window_end_ns,3107.48
 fec_rx,bench_window_start_ns,1978.28
-fec_rx,cell_area_um2,4244.33
+fec_rx,cell_area_um2,3374.8
 fec_rx,core_area_um2,33604.9
 fec_rx,die_area_um2,34139.2
-fec_rx,excepted_endpoints,1032
+fec_rx,excepted_endpoints,1016
 fec_rx,exceptions,20
-fec_rx,hold_slack_ns,0.001934
+fec_rx,hold_slack_ns,0.003223
 fec_rx,max_delays_ns,0.941
 fec_rx,period_ns,0.941
-fec_rx,power_mw,178.487
-fec_rx,setup_slack_ns,0.046862
+fec_rx,power_mw,175.767
+fec_rx,setup_slack_ns,0.130191
 fec_rx,synth_cells,16239
 fec_rx,timed_endpoints,27426
-fec_rx,wire_length_um,378521
+fec_rx,wire_length_um,337138
