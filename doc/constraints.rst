@@ -311,7 +311,7 @@ data pins of registers of both clocks. Because the procedure takes D pins
 alone, those pins keep their hold checks in ``shift``. An earlier form that
 took every data pin but ``SI`` and ``SE`` also cut the hold of the 65
 ``ring_in`` ports into the partitions, and run 24 (fec_rx sign-off) failed
-its constrained check on them. Run 35 (fec_rx sign-off) passes it.
+its constrained check on them. Run 36 (fec_rx sign-off) passes it.
 
 4. Flat timing
 ==============
@@ -378,12 +378,14 @@ clock. They are listed below with what holds each.
        ``reset/lane_rst_n`` finds all 5 crossings of ``lane_rst_n`` ending
        in the two-stage reset synchronizers of the lane and core sides. It
        passed in run 20 (Run record: sign-off of both levels, section 4)
-       and in run 23 (fec_lane sign-off). The check is of structure alone.
+       and in runs 23 and 34 (fec_lane sign-off). The check is of
+       structure alone.
        Testbench run ``lane_reset`` asserts lane 2's reset in mid-traffic
        and checks the RESET answers, the cut codeword (``no codeword was
        read across the lane reset, so the cut was not checked``) and the
-       relock, and passed in run 23. Neither run times the release, which
-       the synchronizers make safe. In ``shift``, nothing (section 6).
+       relock, and passed in runs 23 and 34. None of these runs times the
+       release, which the synchronizers make safe. In ``shift``, nothing
+       (section 6).
    * - RF7, RS9 with RF8 and RS10
      - ``ring_clk``, from ``port_id`` to the top ring node and the
        partitions' ``node_id`` pins
