@@ -20,8 +20,10 @@ ring.
 The ports and their behaviour are defined in the Migmatite-FEC receiver
 interface datasheet. This datasheet gives what the chip needs to place,
 clock, supply, reset and test the strip. Layout figures come from the
-layout signed off in run 23 (fec_lane sign-off) and run 24 (fec_rx
-sign-off), at commit 790ef31.
+partition signed off in run 34 (fec_lane sign-off), at commit 0a86b51, and
+the strip signed off in run 36 (fec_rx sign-off), at commit e9c7ca0, with
+the measures through both levels from run 37 (own checks) on the same
+layouts.
 
 2. Outline and pins
 ===================
@@ -75,19 +77,20 @@ ones.
            ``mac_chk_corrected``, ``mac_chk_uncorrectable``
    north   ``mac_spec_data[i]`` and ``mac_chk_data[i]``, bits 448     x 222.924 to        0.240 to 0.288
            to 799                                                     412.524
-   west    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,            y 49.068 to 81.900  0.336 to 0.384
-           ``ring_in_data[0]`` to ``[63]``, ``port_id[0]`` to
-           ``[7]``, ``scan_enable``, ``test_mode``, ``scan_in[48]``
-           to ``[55]``, ``scan_out[48]`` to ``[55]``
-   east    ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``,       y 49.068 to 81.852  0.384 to 0.432
-           ``scan_in[56]`` to ``[63]``, ``scan_out[56]`` to ``[63]``
+   west    ``ring_in_valid``, ``ring_in_data[0]`` to ``[63]``          y 49.068 to 71.916  0.336 to 0.384
+   west    ``ring_clk``, ``ring_rst_n``, ``port_id[0]`` to ``[7]``,    y 72.252 to 81.900  0.336 to 0.384
+           ``scan_enable``, ``test_mode``, ``scan_in[48]`` to
+           ``[55]``, ``scan_out[48]`` to ``[55]``
+   east    ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``        y 49.068 to 71.916  0.336 to 0.384
+   east    ``scan_in[56]`` to ``[63]``, ``scan_out[56]`` to ``[63]``   y 72.396 to 81.756  0.624
    ======= ========================================================== =================== ==============
 
 Each south pin stands right under the partition pin that it feeds, so lane
 N's clock pin is at x 53.868 + 101.952 N, at the centre of its lane. The
 MAC bits spread evenly over the stretch of band that their slice owns, and
-the checked bit i is 0.19 to 0.29 um east of the speculative bit i. The
-pin shapes are 0.024 x 0.084 um.
+the checked bit i is 0.19 to 0.29 um east of the speculative bit i. Each
+``ring_in`` pin stands at the height of the ``ring_out`` pin of the same
+bit (section 3). The pin shapes are 0.024 x 0.084 um.
 
 3. Abutment and the register ring
 =================================
@@ -102,33 +105,45 @@ ring, 0 to 143, so that the node numbers {``port_id``, node} are distinct.
 ``ring_clk`` and ``ring_rst_n`` are not chained. Each strip takes its own
 from the chip at its west edge.
 
-The ring pins of two abutted strips do not meet. ``ring_out_data[i]`` lies
-between 0.624 um below and 2.688 um above ``ring_in_data[i]`` of the
-neighbour, and ``ring_out_valid`` 0.672 um below ``ring_in_valid``. The 65
-nets of each seam must therefore be routed by the chip, which needs a gap
-between strips or another route past the edge.
+The ring pins of two abutted strips meet pin to pin. Each ``ring_out`` pin
+on the east edge has the same layer, shape and height as the ``ring_in``
+pin of the same bit on the west edge, and both touch the die edge, so the
+pairs below join at the seam and the 65 nets of a seam need no route of
+the chip. The heights are those of the final layout of run 36 (fec_rx
+sign-off), and the strip's floorplan check compares every pair (item
+``ring_seam``).
+
+.. table:: ring pin pairs at a seam
+
+   ================================ ================================ ==================== =======
+   east edge of the western strip   west edge of the eastern strip   y (um)               layer
+   ================================ ================================ ==================== =======
+   ``ring_out_valid``               ``ring_in_valid``                49.068               M4
+   ``ring_out_data[i]``             ``ring_in_data[i]``              49.404 to 71.916,    M4
+                                                                     i = 0 to 63, pitch
+                                                                     0.336 to 0.384
+   ================================ ================================ ==================== =======
 
 The strip budgets 2.5 ns of the 5 ns ring period on each side of a seam
-(section 5), so the seam's wire and the ``ring_clk`` skew between two
-neighbours must fit in the slack that the two strips leave. In run 24
-(fec_rx sign-off) the strip left the slack below in ``func``. The two
-sides of a seam add.
+(section 5), so the ``ring_clk`` skew between two neighbours must fit in
+the slack that the two strips leave. In run 36 (fec_rx sign-off) the strip
+left the slack below in ``func``. The two sides of a seam add.
 
-.. table:: ring port slack, run 24
+.. table:: ring port slack, run 36
 
    ================ ================ ============= ============
    ports            check            SS (ps)       FF (ps)
    ================ ================ ============= ============
-   ``ring_out_*``   setup            2,272.5       2,361.6
-   ``ring_in_*``    setup            1,930.4       2,150.9
-   ``ring_out_*``   hold             120.2         65.3
-   ``ring_in_*``    hold             88.4          40.5
+   ``ring_out_*``   setup            2,272.5       2,358.6
+   ``ring_in_*``    setup            1,921.8       2,148.7
+   ``ring_out_*``   hold             111.0         62.2
+   ``ring_in_*``    hold             98.0          46.3
    ================ ================ ============= ============
 
-A seam's wire delay plus the lead of the western strip's ``ring_clk`` over
-the eastern one's must therefore stay under 4.2 ns, and the eastern strip's
-clock may lag the western one's by at most 105.8 ps at FF, plus the seam's
-least wire delay.
+Because the pins meet, a seam adds no wire of its own. The western strip's
+``ring_clk`` may therefore lag the eastern one's by up to 4.19 ns at SS,
+and the eastern strip's clock may lag the western one's by at most 108.5 ps
+at FF.
 
 A strip whose ring is in reset ignores ``ring_in`` and holds
 ``ring_out_valid`` low, which cuts the ring for every strip east of it.
@@ -166,35 +181,54 @@ strip's pins, with the partitions as their timing models.
    ================ ============ ============= ============= =============== ==================
    clock            level        mean, SS (ps) mean, FF (ps) spread, SS (ps) run
    ================ ============ ============= ============= =============== ==================
-   ``lane_clk``     ``fec_lane`` 155.1         90.6          150.7 to 161.2  23 (fec_lane
+   ``lane_clk``     ``fec_lane`` 155.1         90.6          150.7 to 161.2  34 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_lane`` 131.9         78.7          127.8 to 136.2  23 (fec_lane
+   ``core_clk``     ``fec_lane`` 131.9         78.7          127.8 to 136.2  34 (fec_lane
                                                                              sign-off)
-   ``ring_clk``     ``fec_lane`` 111.1         70.7          109.8 to 111.7  23 (fec_lane
+   ``ring_clk``     ``fec_lane`` 111.1         70.7          109.8 to 111.7  34 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_rx``   245.6         145.7         237.6 to 284.9  24 (fec_rx
+   ``core_clk``     ``fec_rx``   248.6         150.7         240.1 to 258.4  36 (fec_rx
                                                                              sign-off)
-   ``ring_clk``     ``fec_rx``   240.8         147.4         239.7 to 242.0  24 (fec_rx
+   ``ring_clk``     ``fec_rx``   254.0         152.5         250.6 to 256.1  36 (fec_rx
                                                                              sign-off)
    ================ ============ ============= ============= =============== ==================
 
-The insertion and skew through both levels at once, from each pin of the
-strip to every register of the top and of the four partitions, is
-missing. The clock-tree check that measures it runs after both sign-offs,
-and it did not run after runs 23 and 24, so the targets of 350 ps and
-80 ps for the lane clocks and 600 ps and 100 ps for ``core_clk`` are not
-confirmed on this layout.
+The insertion and skew through both levels at once, from each clock pin
+of the strip to every register of the top and of the four partitions, were
+measured in run 37 (own checks) on the netlists and extraction of runs 34
+and 36. The figures below are late arrivals at SS with the constraints'
+derate, so they stand above the means of the table before. Every lane
+clock gave the same figures.
+
+.. table:: clock insertion through both levels, SS, run 37
+
+   ======================= ======= =============== ========= ========= ============= ============
+   clock                   sinks   arrival (ps)    mean (ps) skew (ps) target (ps)   verdict
+   ======================= ======= =============== ========= ========= ============= ============
+   ``laneN_clk``           3,029   187.4 to 207.5  200.9     20.1      350, skew 80  pass
+   ``core_clk``            6,998   250.5 to 277.8  265.9     27.4      600, skew 100 pass
+   ``core_clk`` at SRAMs   13      314.5 to 329.9  322.7     15.4      none          not judged
+   ``ring_clk``            898     236.1 to 275.4  264.1     39.3      none          reported
+   ======================= ======= =============== ========= ========= ============= ============
+
+The ``core_clk`` sinks are 4,758 of the top and 560 in each partition. The
+``ring_clk`` spread comes from the partitions, whose mean arrival runs from
+237.6 ps in ``u_lane0``, nearest the west pin, to 274.7 ps in ``u_lane2``.
+
+Flat timing of both levels together in run 37 met setup and hold in
+``func`` and ``shift`` at SS, TT and FF. Its worst ``func`` slacks were
+64.8 ps of setup at SS and 1.4 ps of hold at FF, both inside a partition.
 
 The MAC and SerDes ports leave the margins that follow, which are all that
-the chip's tree and routes may take. The MAC outputs hold by 23.6 ps beyond
-the MAC's 40 ps at FF, so the MAC's flops may be clocked at most 23.6 ps
+the chip's tree and routes may take. The MAC outputs hold by 25.3 ps beyond
+the MAC's 40 ps at FF, so the MAC's flops may be clocked at most 25.3 ps
 (plus the least wire delay) later than the strip's mean core arrival,
-which is 145.7 ps after the pin at FF. They may be clocked at most
-213.8 ps earlier than that arrival at SS, where it is 245.6 ps. The SerDes
+which is 150.7 ps after the pin at FF. They may be clocked at most
+244.9 ps earlier than that arrival at SS, where it is 248.6 ps. The SerDes
 inputs keep 425.2 ps of setup and 17.0 ps of hold slack at SS (24.5 ps at
 FF) inside the window of 60 to 380 ps, which bounds the mismatch that the
 chip may add between ``laneN_clk`` and ``laneN_rx_data``. These slacks are
-from run 24 (fec_rx sign-off) in ``func``.
+from run 36 (fec_rx sign-off) in ``func``.
 
 5. Port budgets
 ===============
@@ -286,17 +320,38 @@ level's pins are given below.
    ============ ========= ================= ================================ ==================
    level        limit     measured          worst place                      run
    ============ ========= ================= ================================ ==================
-   ``fec_lane`` 1.0%      0.25% (1.75 mV),  VSS, a lane clock buffer         23 (fec_lane
+   ``fec_lane`` 1.0%      0.25% (1.75 mV),  VSS, a lane clock buffer         34 (fec_lane
                           VDD 0.21%                                          sign-off)
-   ``fec_rx``   2.0%      1.69% (11.8 mV),  VSS, at the SRAM of slice 1      24 (fec_rx
+   ``fec_rx``   2.0%      1.69% (11.8 mV),  VSS, at the SRAM of slice 1      36 (fec_rx
                           VDD 1.55%                                          sign-off)
    ============ ========= ================= ================================ ==================
 
 The two worst figures add to 1.94%, which bounds the drop at any cell and
-leaves 1.06% of the 3% to the chip's grid on this layout. The top's figure
-carries each partition at the 8.10 mW of run 23 and each SRAM at its
-4 mW, and the strip draws 175.7 mW on the sustained workload at TT
-(run 24). The SRAM power is an estimate.
+leaves 1.06% of the 3% to the chip's grid on this layout. The power that
+the drop was computed from is listed below, on the sustained workload at
+TT.
+
+.. table:: power on the sustained workload, TT
+
+   ======================== ============ ==================
+   part                     power (mW)   run
+   ======================== ============ ==================
+   one ``fec_lane``         8.10         34 (fec_lane
+                                         sign-off)
+   four partitions          32.4         36 (fec_rx
+                                         sign-off)
+   thirteen SRAMs           128.2        36 (fec_rx
+                                         sign-off)
+   the top's own cells      15.2         36 (fec_rx
+                                         sign-off)
+   ``fec_rx`` in all        175.8        36 (fec_rx
+                                         sign-off)
+   ======================== ============ ==================
+
+The strip's sign-off carries each partition at the figure of its own run.
+Each SRAM counts with what its typical-only Liberty gives plus the 4 mW
+that the sign-off limits add for it, so the SRAM power is an estimate, and
+so is the strip's total.
 
 7. Resets
 =========
@@ -341,7 +396,7 @@ its clock domains in a fixed order, and each change of domain or edge
 passes a lockup latch. Every scan flop (``SDFH`` or ``SDFL``) has only an
 inverting output, so a chain with an odd number of flops delivers its data
 inverted. The reset synchronizer flops are left off the chains. The chains
-of the layout signed off in runs 23 and 24 are listed below.
+of the layouts signed off in runs 34 and 36 are listed below.
 
 .. table:: scan chains of fec_rx
 
@@ -353,7 +408,7 @@ of the layout signed off in runs 23 and 24 are listed below.
                                                                                            east end
    12k + 10, 12k+11 311     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       yes      as above
    48 to 55         307     ``core_clk``, ``ring_clk``                    1       yes      west, y 76.524 to 81.900
-   56 to 61         307     ``core_clk``, ``ring_clk``                    1       yes      east, y 75.708 to 81.852
+   56 to 61         307     ``core_clk``, ``ring_clk``                    1       yes      east, y 72.396 to 81.756
    62, 63           306     ``core_clk``, ``ring_clk``                    1       no       east, as above
    ================ ======= ============================================= ======= ======== =====================================
 
@@ -364,10 +419,21 @@ lane chains' ``scan_in`` pins run from x 5.052 + 101.952 k to
 rising-edge and falling-edge core flops, and the falling-edge core flops
 pass to the ring without one.
 
-The 16 chains of the strip and the 12 of the partition last shifted with
-their lengths in the scan shift simulation after run 19 (Run record:
-sign-off of both levels, section 4). That simulation did not run on the
-layout of runs 23 and 24 (section 9).
+In run 37 (own checks) the scan shift simulation of the strip's final
+netlist shifted a pattern through each of chains 48 to 63. Each returned
+it after as many shift cycles as the table gives flops, inverted on chains
+48 to 61, and all 16 passed. That simulation takes the partitions as
+stubs. The partition's 12 chains were shifted on its final netlist of
+run 34 by the same check, through the target that commit 1ea8583 added to
+the sign-off, after run 37 had ended and outside the numbered runs. They
+returned the pattern after 312 cycles, and after 311 cycles inverted on
+chains 10 and 11, and all 12 passed.
+
+The chain hops between clock domains were timed in ``shift`` at FF in
+run 37, at each level alone and at the strip flat, and every hop met
+setup and hold. The least hold slack was 4,945.1 ps, on the lane-to-core
+hops of ``u_lane0`` at the strip flat, and the least setup slack 791.5 ps,
+on the top's core-to-ring hops.
 
 In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
 take one 100 MHz tester clock, and the tester holds the resets. The tester
@@ -378,29 +444,21 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 ==========
 
 * The SRAMs have a typical-only Liberty, timed with a 10% derate, so every
-  figure that involves the SRAM pins is an estimate.
+  figure that involves the SRAM pins is an estimate, and so is the SRAM
+  power (section 6.2).
 * The kit has no GDS of the SRAM. The strip's GDS holds each SRAM as an
   empty macro.
 * The half-cycle SRAM paths assume a ``core_clk`` duty cycle within 5% of
   the period, which nothing has checked.
-* The ring pins of abutted strips do not meet (section 3).
-* Run 24 (fec_rx sign-off) failed its clock slew: 106 of 4,932 clock pins
-  of the top exceed 60 ps at TT, worst 77.9 ps at ``u_slice7``. Its
-  constrained check failed on the 65 ``ring_in`` ports, whose hold the
-  shift constraints cut at the partition models. The record check of
-  both runs failed on figures that moved since the last recorded runs,
-  and the strip's levels check failed because the partition's verdict is
-  FAIL on its record alone.
-* The checks that follow both sign-offs ran only in part. Flat timing
-  passed in ``func`` at SS, TT and FF and in ``shift`` at SS, with its
-  summary unwritten. The ``shift`` sessions at TT and FF, the clock-tree
-  check, the hold-buffer report, the threshold-voltage mix, the
-  four-state simulation and the strip's scan shift simulation did not
-  run. The insertion through both levels (section 4) and the chain
-  lengths as shifted are therefore not measured on this layout.
-* Both runs took the layout built at commit 790ef31 and the testbench of
-  commit a043c47. The strip's sign-off was started again after a first
-  attempt, at commit 3f5fd86, whose design inputs are those of 790ef31.
+* The lane chains were shifted in the partition's netlist alone, and the
+  strip's shift takes the partitions as stubs, so these runs did not shift
+  a lane chain through the strip's south pins (section 8).
+* The DRC deck ran on a sample of windows, 36 of the partition's 50 in
+  run 34 and 76 of the strip's 378 in run 36, and markers of the rules
+  that the kit's own blocks also break were not judged. The kit has no LVS
+  deck, so the GDS of both levels was traced from metal to the cells'
+  pins, with no device extracted.
+* No item failed in runs 34, 36 and 37.
 
 10. Hand-off views
 ==================
