@@ -164,10 +164,11 @@ keep their functional budgets, so their hold is checked on the same trees.
 The functional data pins of a clock are found by the procedure
 ``functional_data_pins`` in the shift constraints: the D pins of the flops
 and latches clocked by that clock. The scan input ``SI``, the scan enable
-``SE`` and the pins of partitions and SRAMs keep their hold checks. A chain hop between domains ends on a scan input, so it
-stays timed for setup and hold. Each hop leaves a lockup latch that the
-launching clock opens on its falling edge, which gives it half a shift cycle
-of hold margin, and the hold check keeps that margin measured.
+``SE`` and the pins of partitions and SRAMs keep their hold checks. A chain
+hop between domains ends on a scan input, so it stays timed for setup and
+hold. Each hop leaves a lockup latch that the launching clock opens on its
+falling edge, which gives it half a shift cycle of hold margin, and the hold
+check keeps that margin measured.
 
 3. Receiver strip
 =================

@@ -58,7 +58,8 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench runs skew_fast and skew_slow at the committed depth. The
        measured partition size in the size table of the receiver
        specification (section 11).
-     - Runs 34 and 36, bench pass. Measured size in section 11 of the specification (run 34).
+     - Runs 34 and 36, bench pass. Measured size in section 11 of the
+       specification (run 34).
    * - R3
      - medium
      - The top releases codeword N at a + 1 and reads head status that still
@@ -82,7 +83,8 @@ The findings of the first review are listed below. All ten are fixed.
        ends of the top band, and the die grows at 5:1 to 420 x 84 um.
      - Floorplan check (``scripts/check_floorplan``) for pin sides,
        keep-outs and the strip. Sign-off of ``fec_rx``, electrical check.
-     - Floorplan check of the layout of run 36: passes. Run 36: electrical check passes.
+     - Floorplan check of the layout of run 36: passes. Run 36: electrical
+       check passes.
    * - R5
      - medium
      - The outline is sized from the first synthesis and the flops are
@@ -105,7 +107,8 @@ The findings of the first review are listed below. All ten are fixed.
        each MAC output is a delay cell, so one cell serves both purposes.
      - Sign-off of ``fec_rx``, hold at FF and TT on ``mac_*``. Hold-buffer
        report by cause.
-     - Run 36: hold met at FF and TT in both modes. Hold-buffer report: MAC delay cells 4.86% of the strip against 3% planned, total 5.59% of 10%.
+     - Run 36: hold met at FF and TT in both modes. Hold-buffer report: MAC
+       delay cells 4.86% of the strip against 3% planned, total 5.59% of 10%.
    * - R7
      - medium
      - Scan on ASAP7 needs about 0.28 hold buffers a flop. For 2,750 flops in
@@ -114,7 +117,9 @@ The findings of the first review are listed below. All ten are fixed.
      - The shift line is 2.5% in each partition and 3% at the top.
      - Hold-buffer report by cause after the first routed pass. Scan shift
        simulation through every chain.
-     - Hold-buffer report: shift 3.01% in each partition (2.5% planned) and 0.67% at the strip (3%), totals 5.00% and 5.59%. Run 37: shift simulation through all 64 chains passes.
+     - Hold-buffer report: shift 3.01% in each partition (2.5% planned) and
+       0.67% at the strip (3%), totals 5.00% and 5.59%. Run 37: shift
+       simulation through all 64 chains passes.
    * - R8
      - high
      - Lane 2 is reset alone with its write pointer at 6 (Gray 0101). The
@@ -144,7 +149,8 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench run core_reset. Gate-level simulation from random and all-ones
        starts. Four-state simulation, in which no control output is unknown
        after reset.
-     - Run 36: bench core_reset and gate-level simulation pass. Run 37: four-state simulation passes.
+     - Run 36: bench core_reset and gate-level simulation pass. Run 37: four-
+       state simulation passes.
    * - R10
      - medium
      - Falling-edge read address copies swapped to the rising-edge ``SDFH``
@@ -159,7 +165,8 @@ The findings of the first review are listed below. All ten are fixed.
        timed for hold.
      - Scan shift simulation through every chain, with each chain's length
        checked. Sign-off, hold in ``shift``.
-     - Run 37: shift simulation through every chain and the hop check pass. Runs 34 and 36: hold in ``shift`` met at every corner.
+     - Run 37: shift simulation through every chain and the hop check pass.
+       Runs 34 and 36: hold in ``shift`` met at every corner.
 
 The first review also worked through the following and found them sound: the
 shuffle, the lane weights and Horner step for roots alpha^0 to alpha^3, the

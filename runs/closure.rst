@@ -245,7 +245,9 @@ The strip's figures against run 21, the last before this work, are below.
 The hold buffers' share rose because the cell area fell, while the MAC
 delay cells stayed at 1,606. Hold stays thin at FF: 1.4 ps in the
 partition, on a scan input of its elastic buffer, and 3.2 ps at the strip.
-Nothing was left unchecked in runs 34 to 37. The flat-timing check of a
-chain without its lockup latch (run 31) is not part of ``make signoff``,
-because it takes a whole flat session, and was not repeated on these
-layouts.
+Run 37 shifted the strip's 16 chains but not the partition's 12 on its
+final netlist, which ``make signoff`` has done only since commit 1ea8583
+(all 12 passed when first run, and again in the release run). The
+flat-timing check of a chain without its lockup latch (run 31) is not part
+of ``make signoff``, because it takes a whole flat session, and was not
+repeated on these layouts.
