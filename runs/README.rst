@@ -53,6 +53,9 @@ that decided something follows the table in its own file.
    35  fec_rx            sign-off 0a86b51   n/a      n/a      n/a      n/a      n/a   n/a          closure.rst
    36  fec_rx            sign-off e9c7ca0   +130.2   0        +3.2     0        0     3,375        closure.rst
    37  both              checks   e9c7ca0   +64.8    0        +1.4     n/a      n/a   n/a          closure.rst
+   38  fec_lane          release  3d4017c   +64.8    0        +1.4     0        0     2,586        release.rst
+   39  fec_rx            release  3d4017c   +130.2   0        +3.2     0        0     3,375        release.rst
+   40  both              checks   3d4017c   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
