@@ -34,10 +34,11 @@ expect_failure = mkdir -p $(dir $(3)) && \
 
 .PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx hold-report vt-mix four-state
 .PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
-.PHONY: scan-hops flat-timing-hop-bad
+.PHONY: scan-hops flat-timing-hop-bad sram-half-cycle sram-half-cycle-bad bad-top-spef
 
-signoff-scripts: flat-timing scan-hops clock-tree hold-buffers vt-mix four-state
-signoff-scripts-bad: flat-timing-bad flat-timing-hop-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+signoff-scripts: flat-timing scan-hops sram-half-cycle clock-tree hold-buffers vt-mix four-state
+signoff-scripts-bad: flat-timing-bad flat-timing-hop-bad sram-half-cycle-bad clock-tree-bad hold-buffers-bad \
+  vt-mix-bad four-state-bad
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock trees through the hierarchy
@@ -88,6 +89,31 @@ flat-timing-hop-bad:
 	@$(call expect_failure,flat_timing,FLAT_LANE_NETLIST=$(BAD)/fec_lane.nolockup.v \
 	  FLAT_LANE_SPEF=$(BAD)/fec_lane.nolockup.CORNER.spef FLAT_MODE=shift FLAT_CORNER=fast \
 	  FLAT_REPORTS=$(BAD)/flat_timing_hop $(STA) -no_splash -threads 4 -exit scripts/flat_timing.tcl,$(BAD)/flat_timing_hop.log)
+
+# ----------------------------------------------------------------------------
+# Half-cycle paths of the SRAMs
+# ----------------------------------------------------------------------------
+
+# The strip alone, with the partition's model of each corner as in its own
+# sign-off. CORNER in a path stands for SS, TT or FF, corner for slow,
+# typical or fast.
+sram_half_cycle = HALF_REPORTS=$(1) HALF_NETLIST=$(FLAT_TOP_NETLIST) HALF_SPEF=$(2) \
+  HALF_LANE_LIB=$(LANE)/fec_lane.corner.lib $(STA) -no_splash -exit scripts/sram_half_cycle.tcl
+
+sram-half-cycle:
+	@mkdir -p $(CHECKS)/sram_half_cycle
+	@$(call own_check,$(call sram_half_cycle,$(CHECKS)/sram_half_cycle,$(FLAT_TOP_SPEF)),$(CHECKS)/sram_half_cycle.log)
+
+# The strip's parasitics with every capacitance 30 times larger, at SS
+bad-top-spef:
+	@mkdir -p $(BAD)
+	awk '/^\*D_NET/ { $$3 = $$3 * 30 } /^\*CAP/ { cap = 1; print; next } /^\*(RES|END|CONN)/ { cap = 0 } \
+	  cap && NF >= 3 { $$NF = $$NF * 30 } { print }' $(subst CORNER,SS,$(FLAT_TOP_SPEF)) > $(BAD)/fec_rx.SS.spef
+
+sram-half-cycle-bad: bad-top-spef
+	@mkdir -p $(BAD)/sram_half_cycle
+	@$(call expect_failure,sram_half_cycle,HALF_MODE=func HALF_CORNER=slow \
+	  $(call sram_half_cycle,$(BAD)/sram_half_cycle,$(BAD)/fec_rx.CORNER.spef),$(BAD)/sram_half_cycle.log)
 
 # ----------------------------------------------------------------------------
 # Hold buffers and threshold voltage
