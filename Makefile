@@ -255,8 +255,8 @@ image-rx: $(RX)/final.def $(LANE)/fec_lane.lef scripts/layout_image.py
 # Every level to GDS, then a whole run of each, the lane first since the
 # top's levels check reads its verdict. The top is run whatever the lane's
 # verdict, and the target fails if either fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. The project's own checks and the hand-off views
-# follow.
+# renews runs/signoff.csv. The project's own checks, the hand-off views and
+# their timing against the sign-off runs follow.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -264,7 +264,8 @@ signoff: gds-lane abstract-lane gds-rx
 	@status=0; \
 	$(SIGNOFF) run signoff/fec_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fec_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts shift-lane-final shift-rx handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts shift-lane-final shift-rx handoff handoff-timing \
+	  handoff-timing-compare || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ expect_failure = mkdir -p $(dir $(3)) && \
 
 signoff-scripts: flat-timing scan-hops sram-half-cycle clock-tree hold-buffers vt-mix four-state
 signoff-scripts-bad: flat-timing-bad flat-timing-hop-bad sram-half-cycle-bad clock-tree-bad hold-buffers-bad \
-  vt-mix-bad four-state-bad
+  vt-mix-bad four-state-bad handoff-timing-bad
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock trees through the hierarchy

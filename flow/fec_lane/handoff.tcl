@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl    Lane partition netlists and parasitics for the hand-off
+# handoff.tcl    Lane partition netlists for the hand-off
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl    Receiver strip netlists and parasitics for the hand-off
+# handoff.tcl    Receiver strip netlists for the hand-off
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]

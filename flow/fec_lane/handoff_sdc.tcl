@@ -1,0 +1,6 @@
+# ============================================================================
+# handoff_sdc.tcl    Lane partition constraints for the hand-off
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib handoff_sdc.tcl]
