@@ -369,8 +369,14 @@ clock. They are listed below with what holds each.
      - held by
    * - RF2, RS3
      - ``core_clk``, rise to fall and fall to rise
-     - No proof or assertion (section 6). The margins of the Migmatite-FEC receiver
-       specification, section 7.3, are estimates on the SRAM's
+     - The requirement on the chip's clock that ``core_clk`` keep a high
+       time of 45% to 55% of the period at the strip's pin (Migmatite-FEC
+       receiver integration datasheet, section 4), which is the allowance
+       that RF2 and RS3 add. Run 43 (Run record: half-cycle paths of the
+       SRAMs) times every half-cycle path of the signed-off strip in both
+       modes at SS, TT and FF with the allowance shown apart. In ``func``
+       the least slack with the allowance counted is 146.2 ps of setup at
+       SS and 359.3 ps of hold at FF. The figures rest on the SRAM's
        typical-only Liberty.
    * - RF6, RS8 for ``laneN_rst_n``, with RF8 and RS10
      - ``laneN_clk`` to the partition's ``lane_rst_n`` pin, whose model
@@ -379,33 +385,35 @@ clock. They are listed below with what holds each.
        ``reset/lane_rst_n`` finds all 5 crossings of ``lane_rst_n`` ending
        in the two-stage reset synchronizers of the lane and core sides. It
        passed in run 20 (Run record: sign-off of both levels, section 4)
-       and in runs 23 and 34 (fec_lane sign-off). The check is of
+       and in runs 23, 34 and 41 (fec_lane sign-off). The check is of
        structure alone.
        Testbench run ``lane_reset`` asserts lane 2's reset in mid-traffic
        and checks the RESET answers, the cut codeword (``no codeword was
        read across the lane reset, so the cut was not checked``) and the
-       relock, and passed in runs 23 and 34. None of these runs times the
-       release, which the synchronizers make safe. In ``shift``, nothing
-       (section 6).
+       relock, and passed in runs 23, 34 and 45. None of these runs times
+       the release, which the synchronizers make safe. In ``shift``, by the
+       rule of the test program that every reset pin is held high while
+       shifting (Migmatite-FEC receiver integration datasheet, section 7).
+       The scan shift simulation of both levels holds the resets so and
+       shifted every chain in run 43.
    * - RF7, RS9 with RF8 and RS10
      - ``ring_clk``, from ``port_id`` to the top ring node and the
        partitions' ``node_id`` pins
-     - No proof or assertion (section 6).
+     - The requirement that ``port_id`` be tied before any reset is
+       released (Migmatite-FEC receiver integration datasheet, section 7).
+       The testbench ties ``port_id`` to ``B4`` in eleven runs and to
+       ``4B``, its complement, in run ``ring_reset``, and reads
+       ``NODE_ID`` of every node in ``registers`` and, before and after
+       the ring reset, in ``ring_reset``. Both passed in runs 45 and 46
+       (Run record: testbench, coverage and mutants, runs 45 and 46). No
+       run changes ``port_id`` while the strip operates, which the
+       requirement forbids.
 
 6. Open items
 =============
 
-The exceptions below lie inside one clock and have neither a proof nor a
-testbench assertion behind them:
-
-* RF2 and RS3 assume that ``core_clk`` keeps its duty cycle within 5% of
-  the period. No testbench run or record checks the duty cycle (the
-  testbench drives an exact 50% clock), and the SRAM half-cycle margins
-  are measured by no run.
-* RF6 and RS8 in ``shift`` assume that the tester holds each
-  ``laneN_rst_n`` steady while shifting, with the synchronizers bypassed
-  by ``test_mode``. This is a rule of the test program, and no run checks
-  it.
-* RF7 and RS9 assume that ``port_id`` is tied. The testbench ties it to a
-  constant and run ``registers`` reads it back in ``NODE_ID``, which does
-  not cover a change of ``port_id``.
+No exception inside one clock is open. The three of section 5 rest on
+requirements of the chip (the duty cycle of ``core_clk``, the resets held
+while shifting and the tied ``port_id``), which the strip's own runs
+cannot check. They must be met by the chip's clock, its test program and
+its netlist.

@@ -171,6 +171,18 @@ arrival of its clock at the strip's registers.
 In ``shift`` one tester clock drives all seven clock pins, and the strip is
 timed with their edges coinciding at the pins.
 
+The SRAMs write on the falling edge of ``core_clk``, and their read enable
+and address leave falling-edge registers, so these paths have half a
+period. The chip must deliver ``core_clk`` to the strip's pin with a high
+time of 45% to 55% of the period (423.5 to 517.5 ps in ``func``), at every
+corner, and the tester clock in ``shift`` likewise. The constraints allow
+exactly this much, 47 ps in ``func`` and 500 ps in ``shift``. With the
+allowance counted, the least half-cycle slack in ``func`` is 146.2 ps of
+setup at SS, on the paths from the write address into the falling-edge
+read-address registers, and every half-cycle path holds by more than
+359 ps at every corner (Run record: half-cycle paths of the SRAMs, run 43).
+A duty cycle outside the range spends that slack first.
+
 The mean arrival of each clock at the registers of each level is given
 below, with the spread from the earliest to the latest register. The
 partition's figures count from its own pins, and the top's from the
@@ -377,15 +389,30 @@ the other side's reset through a synchronizer of its own, and the strip
 deskews again before ``mac_spec_valid`` rises. The chip must keep to the
 following:
 
-* ``port_id`` is tied, and ``scan_enable`` and ``test_mode`` are held low,
-  before any reset is released and for as long as the strip operates.
+* ``port_id`` must be tied to the strip's place on the ring, a constant,
+  before any reset is released and for as long as the strip is powered.
+  Its paths to the ring nodes are bounded to one period only so that they
+  settle after power-up, so a change while the strip operates is not
+  timed. The testbench reads ``NODE_ID`` of every node with ``port_id``
+  tied to ``B4`` and, in another run, to its complement ``4B`` (runs 45
+  and 46).
+* ``scan_enable`` and ``test_mode`` are held low before any reset is
+  released and for as long as the strip operates.
 * A reset may change at any time against its clock. The strip bounds its
   own path from each reset pin to every synchronizer to 941 ps, so the
   chip's reset nets have no timing to meet at the pins.
 * The ring resets of all strips on one ring are released together, because
   a strip in ring reset cuts the ring (section 3).
-* In ``test_mode`` the synchronizers pass each reset straight through, and
-  the tester holds every reset steady while shifting.
+* In ``test_mode`` the synchronizers pass each reset straight through, so
+  the reset pins reach the flops without a synchronizer. The test program
+  must hold every reset pin high (not asserted) from before
+  ``scan_enable`` rises until after it falls, whenever it shifts. The
+  strip's crossings of the reset pins are left untimed for hold in
+  ``shift`` on this condition. The scan shift simulation holds
+  ``lane0_rst_n`` to ``lane3_rst_n``, ``core_rst_n`` and ``ring_rst_n``
+  at 1, with ``test_mode`` and ``scan_enable`` at 1, and the partition's
+  holds its ``lane_rst_n`` at 1 and its ``core_srst`` and ``ring_srst`` at
+  0 (section 8).
 
 8. Scan chains
 ==============
@@ -436,7 +463,8 @@ hops of ``u_lane0`` at the strip flat, and the least setup slack 791.5 ps,
 on the top's core-to-ring hops.
 
 In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
-take one 100 MHz tester clock, and the tester holds the resets. The tester
+take one 100 MHz tester clock, and the tester holds every reset pin high
+(section 7). The tester
 must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 ``scan_out`` no earlier than 2.5 ns before the next one.
 
@@ -448,8 +476,9 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
   power (section 6.2).
 * The kit has no GDS of the SRAM. The strip's GDS holds each SRAM as an
   empty macro.
-* The half-cycle SRAM paths assume a ``core_clk`` duty cycle within 5% of
-  the period, which nothing has checked.
+* The half-cycle SRAM paths hold only while ``core_clk`` keeps the duty
+  cycle of section 4, which the chip's clock must meet and the strip
+  cannot check.
 * The lane chains were shifted in the partition's netlist alone, and the
   strip's shift takes the partitions as stubs, so these runs did not shift
   a lane chain through the strip's south pins (section 8).
@@ -467,8 +496,11 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 ``build/handoff/fec_lane/`` and ``build/handoff/fec_rx/`` (``build`` being
 replaced by the folder that ``BUILD`` names, where given). It first brings
 the routed levels, their GDS and the lane's timing views up to date, as
-``make signoff`` does. Nothing in these folders is committed.
-``make handoff-lane`` and ``make handoff-rx`` make one level each.
+``make signoff`` does, and takes the parasitics from the sign-off run of
+each level, which must have read the same final DEF. Nothing in these
+folders is committed. ``make handoff-lane`` and ``make handoff-rx`` make
+one level each, and ``make handoff-timing`` times each level from its
+views alone (section 10.6).
 
 10.1 Views
 ----------
@@ -491,50 +523,140 @@ written or copied into the hand-off folder.
                                                                  routing layer, VDD and VSS pins
    timing models    ``LEVEL.slow.lib``, ``LEVEL.typical.lib``,   SS, TT and FF models of the ``func`` mode
                     ``LEVEL.fast.lib``
+   timing models    ``LEVEL.shift.slow.lib``,                    SS, TT and FF models of the ``shift`` mode
+                    ``LEVEL.shift.typical.lib``,
+                    ``LEVEL.shift.fast.lib``
    netlists         ``LEVEL.v``, ``LEVEL.pg.v``                  final netlist, without and with supply pins
-   parasitics       ``LEVEL.slow.spef``,                         extraction of the final layout for SS, TT
-                    ``LEVEL.typical.spef``, ``LEVEL.fast.spef``  and FF
-   constraints      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``      the signed-off SDC of each mode
+   parasitics       ``LEVEL.slow.spef``,                         the sign-off extraction of the final layout
+                    ``LEVEL.typical.spef``, ``LEVEL.fast.spef``  for SS, TT and FF
+   constraints      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``      plain SDC of each mode, written from the
+                                                                 final layout with every port budget resolved
    manifest         ``MANIFEST.txt``                             size and SHA-256 of every view
    ================ ============================================ ============================================
 
 The ``.odb`` files can be read by the router alone (Migmatite-FEC tools,
 section 4.2), so other tools take the DEF with the kit's LEF. The lane's
 supply pins are its M5 straps and the top's its M7 straps (section 6.1).
-Both SDC files source the sign-off tool's helper for ``at_mean_arrival``
-and must be read where it is installed.
+
+The project's own SDC files source the sign-off tool's helper, which sets
+each port budget against the mean clock arrival at the level's registers.
+The hand-off SDC files need no helper. They are written by the router's
+``write_sdc`` from the final database with propagated clocks and with all
+three corners loaded, so that each budget stands as ``-clock CLOCK
+-reference_pin PIN``, where PIN is the register clock pin nearest the
+clock's mean arrival at every corner, within 0.3 ps of each corner's mean.
+A clock that reaches no register of the level (the lane clocks at the
+strip) keeps ``-clock CLOCK`` alone. ``set_driving_cell`` names the cell
+alone, which every corner's Liberty has. Each file is one plain SDC
+statement a line, with object queries as its only nested commands, and
+names no file. One file of a mode serves all three corners.
 
 10.2 Timing models
 ------------------
 
-Each corner's model is written in a session of its own, with that corner's
-Liberty alone loaded, from the ``func`` constraints without their
-``set_driving_cell`` lines, with propagated clocks and on the final
+Each level has a timing model of each mode at each corner. A chip-level
+analysis reads the model of the mode that it times, one corner a session,
+and never both modes' models at once, because both hold one cell named
+after the level. The models are listed below.
+
+.. table:: timing models of each level
+
+   ======= ============================ ========================= =====================================
+   mode    files                        libraries                 timed at chip level
+   ======= ============================ ========================= =====================================
+   func    ``LEVEL.slow.lib``,          ``LEVEL_slow``,           functional operation, 941 ps clocks
+           ``LEVEL.typical.lib``,       ``LEVEL_typical``,        and the 5 ns ring clock
+           ``LEVEL.fast.lib``           ``LEVEL_fast``
+   shift   ``LEVEL.shift.slow.lib``,    ``LEVEL_shift_slow``,     scan shift, one 10 ns tester clock
+           ``LEVEL.shift.typical.lib``, ``LEVEL_shift_typical``,  on every clock pin
+           ``LEVEL.shift.fast.lib``     ``LEVEL_shift_fast``
+   ======= ============================ ========================= =====================================
+
+Each model is written in a session of its own, with that corner's Liberty
+alone loaded, from the constraints of its mode without their
+``set_driving_cell`` lines, with propagated clocks and on the flow's final
 extraction. A model from a session with several corners would give the
 fast corner the slow clock-to-output delays, and a driving cell in the
 constraints would be counted into every arc. The top's model is written
-with each lane as its model of the same corner, so the arcs of ports that
-enter or leave a lane (``laneN_rx_data``, ``laneN_rst_n``, the lane scan
-chains) run through the partition to its registers.
+with each lane as the lane's model of the same mode and corner, so the
+arcs of ports that enter or leave a lane (``laneN_rx_data``,
+``laneN_rst_n``, the lane scan chains) run through the partition to its
+registers.
+
+The ``scan_in`` and ``scan_out`` arcs are the same in both models, because
+the kit's scan flops check SI whatever SE holds. The ``shift`` models
+differ in the reset arcs, which then pass the synchronizers' test bypass
+(the setup of ``laneN_rst_n`` to ``core_clk`` differs by 55 ps at SS), and
+in the top's minimum period of ``core_clk``, 1,570 ps at SS in ``shift``
+against 816 ps in ``func``, which comes from the half-cycle SRAM paths
+under the tester clock's duty-cycle allowance. A ``shift`` model would
+therefore fail a 941 ps clock. ``scan_enable`` and ``test_mode`` have no
+arc in either model, because both modes hold them by case analysis, so
+neither the models nor the strip's sign-off time a change of
+``scan_enable`` between shift and capture.
 
 The models leave out path exceptions that name ``-to`` or ``-through``,
 which in these constraints are the clock-to-clock maximum delays and hold
 exceptions of the crossings. A model is therefore at worst tighter than
-its level's sign-off. No model is written for ``shift``. The hand-off
-refuses lane views made from an earlier stage (``LANE_VIEW_STAGE`` other
-than final).
+its level's sign-off. The hand-off refuses lane views made from an earlier
+stage (``LANE_VIEW_STAGE`` other than final).
+
+The strip's own checks read the partition in ``shift`` as listed below.
+
+.. table:: partition view in the strip's checks of shift
+
+   =================================== ====================================================
+   check                               partition view in ``shift``
+   =================================== ====================================================
+   sign-off of the strip               ``func`` model of each corner, the same in both
+                                       modes
+   the strip's flow                    ``func`` model of each corner. The flow reads the
+                                       ``func`` constraints alone and does not time shift
+   chain hops, strip alone             ``func`` model of FF
+   chain hops, strip flat              final netlist and extraction of the partition
+   flat timing                         final netlist and extraction of the partition
+   clock trees through both levels     final netlist and extraction of the partition, in
+                                       ``func`` alone
+   SRAM half-cycle paths               ``func`` model of each corner, in both modes
+   hold buffers by cause               ``func`` model of SS, to read the layout, with no
+                                       timing
+   the strip's ``shift`` model         ``shift`` model of the same corner
+   hand-off timing of the strip        ``func`` model, and the ``shift`` model in a second
+                                       session
+   =================================== ====================================================
+
+In ``shift`` the strip's hand-off timing gave the same figures to 0.1 ps
+with either partition model (run 47). Flat timing reads both netlists with
+their extraction and covers what no model holds:
+
+* the partitions' inner paths with their clocks arriving through the
+  strip's tree, where the worst ``func`` slacks of both levels lie,
+* the exceptions that name ``-to`` or ``-through``, the crossings' bounds
+  and hold exceptions among them, which the models leave out and flat
+  timing sets again for every lane clock,
+* the chain hops between clock domains inside the partitions, with the
+  lockup latches' hold margin,
+* the insertion and skew from the strip's clock pins to every register of
+  both levels.
 
 10.3 Parasitics
 ---------------
 
+The hand-off SPEF files are the sign-off command's own extraction of the
+final layout, copied from the sign-off run of the level once its report
+shows that it read the same final DEF and that its parasitics check
+passed. A chip analysis on these files therefore times each level as it
+was signed off. The flow's own extraction, on which the flow and the
+timing models work, carries about 6% (strip) to 10% (partition) more
+capacitance and about 2% less resistance. In run 44 it read up to 8.4 ps
+less setup and up to 1.6 ps more hold than sign-off, so it is not handed
+off.
+
 The ASAP7 kit has one set of extraction rules, which holds a single model,
-and has no per-corner rules (the sign-off tool's timing notes say the
-same). Each corner's SPEF is extracted with that model, so the three files
-of a level are identical byte for byte, and each carries the same
-resistance and capacitance on every net as the flow's own final
-extraction. Only the file name tells the corners apart, and all
-difference in delay between corners comes from the Liberty. The files are
-kept per corner so that a flow that reads one a corner finds each.
+and has no per-corner rules. The three files of a level are identical byte
+for byte, and all difference in delay between corners comes from the
+Liberty. The files are kept per corner so that a flow that reads one a
+corner finds each.
 
 The top's SPEF holds the top's nets alone, with the lanes and SRAMs as
 cells. Flat timing of the strip reads the lane's SPEF once for each of
@@ -557,4 +679,39 @@ again on every call. A view that cannot be made must be given with its
 reason on make's command line or in ``scripts/handoff.mk``, as
 ``handoff_reason.LEVEL.VIEW=REASON``, and the manifest then lists the
 reason in its place. Any other view that is missing fails the target.
-Every view of both levels is made at present, 24 a level.
+Every view of both levels is made at present, 27 a level.
+
+10.6 Timing from the views alone
+--------------------------------
+
+``make handoff-timing`` times each level in OpenSTA from its hand-off
+folder and the kit's Liberty alone, with the SRAM's Liberty and, at the
+strip, the partition's hand-off model. Every object of the constraints
+matched, and in run 47 the worst slacks stood beside those of the sign-off
+runs of the same layouts as below (Run record: hand-off views timed on
+their own).
+
+.. table:: worst slack from the hand-off views beside sign-off, run 47 (ps)
+
+   ========== ====== ================== ================== ================== ==================
+   level      mode   setup, SS          hold, FF           output setup, SS   output hold, FF
+                     views / sign-off   views / sign-off   views / sign-off   views / sign-off
+   ========== ====== ================== ================== ================== ==================
+   fec_lane   func   +64.8 / +64.8      +1.4 / +1.4        +100.8 / +102.4    +16.0 / +16.3
+   fec_lane   shift  +305.3 / +303.7    +1.4 / +1.4        +7,130.3 /         +16.0 / +16.3
+                                                           +7,130.2
+   fec_rx     func   +130.2 / +130.2    +3.2 / +3.2        +244.8 / +244.9    +25.5 / +25.3
+   fec_rx     shift  +352.1 / +352.1    +3.2 / +3.2        +7,156.4 /         +25.5 / +25.3
+                                                           +7,156.5
+   ========== ====== ================== ================== ================== ==================
+
+The record gives every corner. The differences, 1.6 ps at most, come from
+the one reference pin that a hand-off file uses at all three corners where
+sign-off picks one a corner.
+
+Two settings belong to the chip's session and not to the constraints. In
+``shift``, OpenSTA takes the conditional arc of a clock gate whose SE is
+held at 1, which has a falling edge alone, and loses the clock behind the
+partition's 11 gates. Holding SE at 0 on those gate pins, as flat timing
+does, keeps the clock. The partition's lane clock reference pin lies
+behind such a gate.

@@ -56,6 +56,13 @@ that decided something follows the table in its own file.
    38  fec_lane          release  3d4017c   +64.8    0        +1.4     0        0     2,586        release.rst
    39  fec_rx            release  3d4017c   +130.2   0        +3.2     0        0     3,375        release.rst
    40  both              checks   3d4017c   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
+   41  fec_lane          sign-off 301b897*  +64.8    0        +1.4     0        0     2,586        release.rst
+   42  fec_rx            sign-off 301b897*  +130.2   0        +3.2     0        0     3,375        release.rst
+   43  both              checks   c80d0cb   +64.8    0        +1.4     n/a      n/a   n/a          sram_half_cycle.rst
+   44  both              handoff  c80d0cb*  +56.4    0        +2.0     n/a      n/a   n/a          handoff_timing.rst
+   45  fec_lane          function c372e29   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   46  fec_rx            function c372e29   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   47  both              handoff  f0fc767   +64.8    0        +1.4     n/a      n/a   n/a          handoff_timing.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -64,3 +71,9 @@ From run 8 on, WNS is at SS and hold at FF, both from the router's reports
 or, in sign-off runs, from the sign-off command's own extraction. Overflow
 is that of global routing, and DRC counts the router's markers. A commit
 marked with an asterisk carries flow changes that were committed after it.
+Runs 41 and 42 signed off the layouts of release 1.0 again while the
+testbench was being changed in the working tree, so their function checks
+ran on an unfinished testbench and count for nothing. Runs 45 and 46 are
+the function checks of the committed one. Runs 44 and 47 time the hand-off
+views from OpenSTA alone, and their WNS and hold are the worst of both
+levels.

@@ -150,3 +150,158 @@ The control draw still has three survivors: ``core_data_marker`` stuck at
 ``SCRATCH`` and ``CONTROL`` write condition stuck at 1. At the top, run 27
 left one control survivor, bit 1 of ``u_slice4.write_address`` inverted.
 None of these was examined in these runs.
+
+
+Runs 45 and 46: the last control survivors and a second port number
+====================================================================
+
+The sign-off command's function checks ran on both levels at commit
+301b897 before any change, once on an intermediate testbench, and on the
+final testbench, the one of commit c372e29 (run 45 for
+``fec_lane``, run 46 for ``fec_rx``). Every run used four threads and its own
+output folder under /var/cache/migmatite/hbench. Only the testbench changed.
+The runs before the change named the four control survivors left by runs 26
+and 27, with the same two survivors of the partition's all-modules draw as
+there. Lock, design, bench and coverage passed in all six runs, and the
+other checks were not run.
+
+.. table:: mutant checks before and after
+
+   === ======== ============= ============= =============== ============== =======
+   run level    commit        output folder all modules     control logic  verdict
+   === ======== ============= ============= =============== ============== =======
+   n/a fec_lane 301b897       lane_before   28 of 30 (93%)  17 of 20 (85%) pass
+   n/a fec_rx   301b897       rx_before     30 of 30 (100%) 19 of 20 (95%) pass
+   n/a fec_lane above 301b897 lane_after    28 of 30 (93%)  18 of 20 (90%) pass
+   n/a fec_rx   above 301b897 rx_after      30 of 30 (100%) 18 of 20 (90%) pass
+   45  fec_lane c372e29       lane_run45    28 of 30 (93%)  18 of 20 (90%) pass
+   46  fec_rx   c372e29       rx_run46      30 of 30 (100%) 19 of 20 (95%) pass
+   === ======== ============= ============= =============== ============== =======
+
+The twelve runs took 19.5 s of simulation in run 45 and 16.2 s in run 46,
+against 22.4 s and 20.9 s before the change and a limit of 40 s. The change
+adds 11 ring reads to one run, so the difference is the spread between
+runs on a loaded machine, not a saving.
+
+The SCRATCH write condition
+---------------------------
+
+``'request_valid && request_write'`` stuck at 1 in the logic of
+``u_ring_node.scratch`` (partition, mutant 94) loads SCRATCH from the data
+field of the station's held message in every ring cycle in which that
+message addresses SCRATCH, valid or not. The held message has no reset and
+stays in the station after its response has left, with the response's data
+in place of the request's. After any access of SCRATCH the register
+therefore returns to its own value. A read's data stays in it for one ring
+cycle only, which ends before the node can take another request. The difference survives only
+across a ring reset. Once the reset ends, SCRATCH takes the value of the last
+SCRATCH access instead of 0. In the ring_reset run the last request that
+every node took before the reset was a CONTROL access or a lane-domain read.
+
+ring_reset now has lane 1 read SCRATCH last, with other data in the request,
+and the top write SCRATCH last. The request that lane 0 receives at the third
+ring edge after the reset, which must be ignored, is now a write of SCRATCH.
+The station loads it into the held message, although it never acts on it.
+After the reset every SCRATCH must read 0, as the reset table of the
+receiver interface datasheet (section 7) requires. The mutant fails ring_reset
+in run 45:
+
+.. code-block:: text
+
+   BENCH ERROR at 2908.600 ns: lane 0 SCRATCH reads 77770000, expected 00000000 under mask ffffffff
+   BENCH ERROR at 2913.600 ns: lane 1 SCRATCH reads 22220001, expected 00000000 under mask ffffffff
+
+The intermediate testbench caught mutant 94 already. Its top draw had moved
+by one mutant, although the RTL had not changed, and took in the top node's
+copy of the same condition, which survived because the top's last request
+was still a read of CONTROL. With the top's last request a write of SCRATCH,
+run 46 catches it in ring_reset:
+
+.. code-block:: text
+
+   BENCH ERROR at 2918.600 ns: top SCRATCH reads 55550004, expected 00000000 under mask ffffffff
+
+The lane 1 read that carries other data was seen to fail once, in a copy of
+the testbench with its expected value changed to ``22220011``.
+
+The marker tag of a popped word
+-------------------------------
+
+``u_eb_read.core_data_marker`` stuck at 1 (mutant 93) and
+``'read_valid & read_marker'`` stuck at 1 (mutant 106) both hold the
+partition's ``core_data_marker`` output at 1, the second from the first core
+edge on. They are not equivalent at the partition's ports, since the flag is
+one of them. Inside ``fec_rx`` its only load is the deskew's check that the
+four marker tags of a release agree, and no input of ``fec_rx`` can make
+that check fail:
+
+#. The top starts running only when all four heads carry both tags, and
+   from then on pops the four lanes at the same edges.
+#. A locked lane writes every data word in order, with tags from its own
+   word count, so the n-th word after the start carries the same tags on
+   every lane unless a lane drops words.
+#. Words are dropped only at a lane reset, a loss of lock, a core reset or
+   an overflow. The first two take the lane down (``core_lane_up`` and
+   ``core_data_ok`` fall) and a core reset restarts the deskew, each before
+   a later word is released.
+#. An overflow drops the words behind a full buffer. At that edge at most 3
+   of the 10 buffered words have been popped without the lane side seeing
+   it, because the read pointer crosses through two flip-flops. The overflow
+   toggle reaches ``core_overflow`` at the third core edge after it, which
+   ends the run after at most 4 more pops, the second word of a started
+   codeword included. The top never reaches the gap.
+#. After an overflow the lane attempts no write before the next marker
+   word, at least two lane cycles later, so the toggle holds each level for
+   more than one core cycle and no overflow is missed.
+
+The released marker tags therefore always agree, and the mutants change no
+port of ``fec_rx``. A copy of the RTL outside the repository with a probe in
+the deskew saw 77 releases of marker-tagged words over the twelve runs, none
+with tags that disagree, and a copy with the flag tied to 1 passed all twelve
+runs in the simulator. The partition is tested only inside ``fec_rx``, so
+this testbench cannot catch either mutant, and both stand as a weakness of
+the testbench. Catching them needs a bench of the partition alone that
+drives ``core_read`` and sees ``core_data_marker``. ``test_mode`` opens the
+clock gate of every buffer entry, which also breaks the tag order, but the
+interface datasheet defines no traffic in test mode and no run uses it.
+
+The slice's SRAM write address
+------------------------------
+
+``u_slice4.write_address[1]`` inverted at the register's output (top,
+mutant 92) is equivalent at the ports of ``fec_rx``. The inverted bit also
+feeds the increment, so after a core reset the counter presents 2, 1, 0, 3,
+6, 5, 4, 7, 10 and so on, which is count n with bit 1 inverted when n is
+even.
+The slice writes the SRAM at this address at every falling edge, and takes
+the read address at the same edge as this address minus 8. Subtracting 8
+keeps bit 0, so the read address is the one at which count n - 8 was
+written, and none of the eight writes since then went there. Every read
+returns the same word as in the unmutated slice, and the SRAM's output
+changes only at reads. Reads come only for beats released since the last
+core reset, because the reset clears the stream pipeline that requests them,
+so no read reaches a word written before it. The check's proof cuts the SRAM
+out, and the mutant is not one address bit inverted at every access, which
+the check would set aside, because bit 1 is inverted at even counts only. A
+mutated copy of the RTL passed all twelve runs in the simulator.
+
+A second port number
+--------------------
+
+``port_id`` is tied to ``B4`` in eleven runs. The ring_reset run ties it to
+``4B``, the complement, from time 0, so that each of its bits is seen at 0
+and at 1, and every ring request of that run carries ``4B``. The run reads
+``NODE_ID`` of all five nodes after bring-up and again after the ring reset,
+and expects the port number and the node number with every other bit 0.
+With the expected value taken from ``B4`` in a copy of the testbench, all
+ten reads failed, the first with:
+
+.. code-block:: text
+
+   BENCH ERROR at 2003.600 ns: lane 0 NODE_ID reads 000004b0, expected 00000b40 under mask ffffffff
+
+A copy of ``fec_rx`` with bit 0 of lane 2's port tied to 0 passed the
+registers run and failed ring_reset with ``lane 2 NODE_ID came back
+forwarded 8 times``. A swap of two ``port_id`` bits that are equal in ``B4``
+shows in neither value, because the complement keeps them equal. That is 12
+of the 28 pairs.
