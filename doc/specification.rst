@@ -723,11 +723,15 @@ typical-only Liberty are estimates.
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
    release loop slack (6.4)                                                  31 ps           122.9 ps flat (19)
-   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          to be measured
-   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          to be measured
+   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          359.3 ps hold slack
+                                                                                             at the write port,
+                                                                                             FF (43)
+   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          159.4 ps setup slack
+                                                                                             at the write port,
+                                                                                             SS (43)
    lane clock insertion at SS                                                150 ps          155 ps (20)
    scan chain length, partition and top                                      at most 400     312 and 307 (3, 4)
-   hold buffers, partition and top                                           8% and 10%      5.0% and 4.4% (19)
+   hold buffers, partition and top                                           8% and 10%      5.00% and 5.59% (37)
    ========================================================================= =============== =================
 
 The partition outline is sized at 58% from the netlist after the scan swap,
@@ -819,7 +823,9 @@ The run table gives what has run so far and where each figure comes from.
 13. Open items
 ==============
 
-The items below are not yet in place:
-
-* The first cut of section 11 is to be re-derived from the measured area.
-* The release loop budget of 6.4 is to be confirmed by flat timing.
+The rows of section 11 marked "to be measured" have not been measured on
+the layouts: the band area beside the SRAMs, the north and south pin
+pitches, the elastic buffer's need against its depth and the lane skew
+held at 100 ppm. The SRAM margins of 7.3 were measured as path slack with
+the duty-cycle allowance counted (Run record: half-cycle paths of the
+SRAMs), and still rest on the SRAM's typical-only Liberty.

@@ -63,6 +63,8 @@ that decided something follows the table in its own file.
    45  fec_lane          function c372e29   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    46  fec_rx            function c372e29   n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    47  both              handoff  f0fc767   +64.8    0        +1.4     n/a      n/a   n/a          handoff_timing.rst
+   48  fec_lane          function 755a3be*  n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   49  fec_rx            function 755a3be*  n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -74,6 +76,8 @@ marked with an asterisk carries flow changes that were committed after it.
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks
 ran on an unfinished testbench and count for nothing. Runs 45 and 46 are
-the function checks of the committed one. Runs 44 and 47 time the hand-off
+the function checks of the committed one. Runs 48 and 49 tried a
+testbench that the sign-off command refused, which was not kept (both
+failed its design check). Runs 44 and 47 time the hand-off
 views from OpenSTA alone, and their WNS and hold are the worst of both
 levels.

@@ -261,7 +261,23 @@ with tags that disagree, and a copy with the flag tied to 1 passed all twelve
 runs in the simulator. The partition is tested only inside ``fec_rx``, so
 this testbench cannot catch either mutant, and both stand as a weakness of
 the testbench. Catching them needs a bench of the partition alone that
-drives ``core_read`` and sees ``core_data_marker``. ``test_mode`` opens the
+drives ``core_read`` and sees ``core_data_marker``.
+
+A monitor of the four partitions' pop interface was tried in runs 48 and
+49. It read each lane's core-side ports by hierarchical reference
+(``dut.u_laneN.core_data_marker`` and the others) and judged every popped
+word and its tags against the lane's stream, as the receiver interface
+datasheet (section 8) gives them. All twelve runs passed with it on the
+committed RTL, and each mutant failed every run, the workload run with
+``lane 0 pop at core edge 2069: word 2 of lane period 1 carries the marker
+tag``. The sign-off command, however, refuses a testbench that reaches
+inside the design. Its design check failed at both levels (``28 places
+where the bench reaches inside the design``), and at ``fec_rx``, which it
+simulates as one flattened module, the testbench did not build
+(``Can't find definition of 'u_lane3'``). The monitor was therefore not
+kept. A bench of the partition alone would be a second bench, which the
+sign-off command counts for its checks but not at a release, and it would
+add runs beyond the twelve. Both mutants stand. ``test_mode`` opens the
 clock gate of every buffer entry, which also breaks the tag order, but the
 interface datasheet defines no traffic in test mode and no run uses it.
 
