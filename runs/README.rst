@@ -65,6 +65,9 @@ that decided something follows the table in its own file.
    47  both              handoff  f0fc767   +64.8    0        +1.4     n/a      n/a   n/a          handoff_timing.rst
    48  fec_lane          function 755a3be*  n/a      n/a      n/a      n/a      n/a   n/a          function.rst
    49  fec_rx            function 755a3be*  n/a      n/a      n/a      n/a      n/a   n/a          function.rst
+   50  fec_lane          release  43194a9   +64.8    0        +1.4     0        0     2,586        release.rst
+   51  fec_rx            release  43194a9   +130.2   0        +3.2     0        0     3,375        release.rst
+   52  both              checks   43194a9   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis

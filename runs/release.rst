@@ -1,10 +1,79 @@
 .. ===========================================================================
-.. release.rst    Release 1.0 from a clean checkout
+.. release.rst    Releases from a clean checkout
 .. ===========================================================================
 
-=============================================
-Run record: release 1.0 (runs 38 to 40)
-=============================================
+====================
+Run record: releases
+====================
+
+1. Release 1.0.1 (runs 50 to 52)
+================================
+
+Release 1.0.1 is commit 43194a9, tagged ``v1.0.1``. It changes no RTL and
+no layout. It adds the hand-off corrections: constraints that read without
+the sign-off tool, timing models of ``shift``, the sign-off extraction as
+hand-off parasitics, the check of the SRAMs' half-cycle paths, and the
+chip's requirements behind the exceptions inside one clock. A fresh clone
+of that commit, with an empty ``build/`` and the locked limits beside it,
+ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+at the Makefile's pinned eight threads. That rebuilt both levels from
+synthesis to GDS, signed off each level with the release bars (run 50 for
+``fec_lane``, run 51 for ``fec_rx``), ran the project's own checks and the
+shift of every chain, wrote the hand-off views, and timed each level from
+its views alone against the two sign-off runs (run 52). The whole command
+took 72.8 minutes (4,368 s) and ended with status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 5.00% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 5.59% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   handoff: fec_lane 27 views, 0 missing with reasons
+   handoff: fec_rx 27 views, 0 missing with reasons
+   PASS handoff_timing fec_lane: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 12 models
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+
+The final DEFs and databases of both levels are the same files, byte for
+byte, as those of release 1.0 (run 38 and 39), whose clean clone was kept.
+The final GDS files differ only in the time stamps of their library and
+structure headers (109 and 172 records), and in no other record. Of the
+hand-off views, the netlists, the LEFs and the ``func`` timing models kept
+their release 1.0 checksums, while the constraints, the parasitics and the
+``shift`` models are the new views of this release. The comparison of the
+views with the sign-off runs gave the same figures as run 47. The main
+figures are those of release 1.0: setup +64.8 ps and hold +1.4 ps in the
+partition, +130.2 ps and +3.2 ps at the strip, 28 of 30 and 18 of 20
+mutants caught in the partition and 30 of 30 and 19 of 20 at the strip.
+
+The release carries the weaknesses that the README lists: hold margins of
+1.4 ps in the partition and 3.2 ps at the strip at FF, two hold-buffer
+causes over their planned share within budget, and two control mutants of
+the partition that no port of the strip can show (Run record: testbench,
+coverage and mutants, runs 45 to 49).
+
+Runs 41 to 43 signed off the layouts of release 1.0 again, with the
+project's own checks, at the start of this release's work. Their figures
+equal those of runs 38 to 40, and the final DEFs were the same files.
+
+2. Release 1.0 (runs 38 to 40)
+==============================
 
 Release 1.0 is commit 3d4017c, tagged ``v1.0``. A fresh clone of that
 commit, with an empty ``build/`` and the locked limits beside it, ran
