@@ -547,8 +547,8 @@ three corners loaded, so that each budget stands as ``-clock CLOCK
 clock's mean arrival at every corner, within 0.3 ps of each corner's mean.
 A clock that reaches no register of the level (the lane clocks at the
 strip) keeps ``-clock CLOCK`` alone. ``set_driving_cell`` names the cell
-alone, which every corner's Liberty has. Each file is one plain SDC
-statement a line, with object queries as its only nested commands, and
+alone, which every corner's Liberty has. Each file holds plain SDC
+commands alone, with object queries as their only nested commands, and
 names no file. One file of a mode serves all three corners.
 
 10.2 Timing models
