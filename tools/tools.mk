@@ -17,6 +17,12 @@ synth_run = mkdir -p $(2)/logs && \
   $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/logs/synth.log 2>&1 \
   || { tail -n 30 $(2)/logs/synth.log; exit 1; }
 
+# $(call synth_copy_run,TOP,OUTPUT_DIR,TREE) synthesizes a patched copy of
+# the sources, whose tree holds rtl/, constraints/ and tools/synth.tcl
+synth_copy_run = mkdir -p $(2)/logs && \
+  $(SYNTH) $(3)/tools/synth.tcl $(1) $(2) > $(2)/logs/synth.log 2>&1 \
+  || { tail -n 30 $(2)/logs/synth.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
@@ -30,6 +36,12 @@ pnr_run = mkdir -p $(BUILD)/$(1)/logs && \
   $(4) $(PNR) -exit -no_splash -threads $(THREADS) flow/$(1)/$(2).tcl \
     > $(BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
   || { tail -n 30 $(BUILD)/$(1)/logs/$(2)$(3).log; exit 1; }
+
+# $(call pnr_script,SCRIPT,LOG_DIR,STAGE) runs a stage whose database and
+# log go to a folder of its own
+pnr_script = mkdir -p $(2) && \
+  $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2)/$(3).log 2>&1 \
+  || { tail -n 30 $(2)/$(3).log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
