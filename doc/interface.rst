@@ -303,21 +303,39 @@ The top node is node 4 and has the registers below.
 
 .. table:: top node registers
 
-   ======= ==================== ====== ====== ===== ==========================================================
-   address name                 access domain reset contents
-   ======= ==================== ====== ====== ===== ==========================================================
-   0x00    ``NODE_ID``          RO     ring   n/a   [11:4] ``port_id``, [3:0] 4
-   0x01    ``CONTROL``          RW     ring   0x0   [0] ``bypass``: checked data left uncorrected, flags kept
-   0x02    ``SCRATCH``          RW     ring   0x0   free for software
-   0x03    ``STATUS``           RO     core   0x0   [0] deskewed (running), [7:4] lane up, one bit a lane
-   0x04    ``CODEWORDS``        RO     core   0x0   codewords decoded
-   0x05    ``CORRECTED``        RO     core   0x0   codewords flagged corrected
-   0x06    ``UNCORRECTABLE``    RO     core   0x0   codewords flagged uncorrectable
-   0x07    ``SYMBOL_ERRORS``    RO     core   0x0   symbols corrected
-   0x08    ``DESKEW_LOSSES``    RO     core   0x0   times deskew was lost while running
-   0x09    ``DESKEW_TIMEOUTS``  RO     core   0x0   held marker heads discarded at a full buffer
-   0x0A    ``SEQ_ERRORS``       RO     core   0x0   codewords whose stored sequence number missed the decode
-   ======= ==================== ====== ====== ===== ==========================================================
+   ======= ========================== ====== ====== ===== ======= ==========================================================
+   address name                       access domain reset release contents
+   ======= ========================== ====== ====== ===== ======= ==========================================================
+   0x00    ``NODE_ID``                RO     ring   n/a   1.0     [11:4] ``port_id``, [3:0] 4
+   0x01    ``CONTROL``                RW     ring   0x0   1.0     [0] ``bypass``: checked data left uncorrected, flags kept
+   0x02    ``SCRATCH``                RW     ring   0x0   1.0     free for software
+   0x03    ``STATUS``                 RO     core   0x0   1.0     [0] deskewed (running), [7:4] lane up, one bit a lane
+   0x04    ``CODEWORDS``              RO     core   0x0   1.0     codewords decoded
+   0x05    ``CORRECTED``              RO     core   0x0   1.0     codewords flagged corrected
+   0x06    ``UNCORRECTABLE``          RO     core   0x0   1.0     codewords flagged uncorrectable
+   0x07    ``SYMBOL_ERRORS``          RO     core   0x0   1.0     symbols corrected
+   0x08    ``DESKEW_LOSSES``          RO     core   0x0   1.0     times deskew was lost while running
+   0x09    ``DESKEW_TIMEOUTS``        RO     core   0x0   1.0     held marker heads discarded at a full buffer
+   0x0A    ``SEQ_ERRORS``             RO     core   0x0   1.0     codewords whose stored sequence number missed the decode
+   0x0B    ``SYMBOL_ERRORS_LANE0``    RO     core   0x0   1.1     symbols corrected that lane 0 carried
+   0x0C    ``SYMBOL_ERRORS_LANE1``    RO     core   0x0   1.1     symbols corrected that lane 1 carried
+   0x0D    ``SYMBOL_ERRORS_LANE2``    RO     core   0x0   1.1     symbols corrected that lane 2 carried
+   0x0E    ``SYMBOL_ERRORS_LANE3``    RO     core   0x0   1.1     symbols corrected that lane 3 carried
+   ======= ========================== ====== ====== ===== ======= ==========================================================
+
+The release column gives the first release with the register. In release 1.0
+an access to 0x0B to 0x0E is REFUSED like any other address outside the map.
+
+Counters are 32 bits wide, wrap, and are cleared by the core reset. A
+codeword adds to ``SYMBOL_ERRORS`` the symbols that its correction changes,
+one or two, when it is flagged corrected, and nothing when it is flagged
+uncorrectable or needs no correction. ``SYMBOL_ERRORS_LANEk`` adds exactly
+those of the same symbols that lane k carried under the striping of 2.2
+(symbol i on lane i mod 4), so the four lane counters always sum to
+``SYMBOL_ERRORS`` modulo 2^32 when sampled at one ``core_clk`` edge.
+``CONTROL.bypass`` leaves the checked data uncorrected but changes no
+counter, so the lane counters count in bypass exactly as ``SYMBOL_ERRORS``
+does.
 
 A ``CONTROL`` field takes effect in its destination domain within four cycles
 of that domain. While it changes, each bit may be seen old or new for one
@@ -437,6 +455,8 @@ given below.
    ring write to ``CONTROL`` while its domain uses it   the domain sees the old value until the change arrives (6.4)
    counter read in the cycle the counter increments     the value is taken at one core or lane edge, and includes every
                                                         increment up to that edge
+   read of a lane counter of the top node in the cycle  the value is taken at one core edge, and includes every
+   that it increments (release 1.1)                     increment up to that edge, as for ``SYMBOL_ERRORS``
    ring request to a node that still holds one          forwarded unchanged (6.2)
    ring access to a lane or core register in reset      answered at once with RESET (6.2)
    ring access while the ring is in reset               ignored, nothing is answered
