@@ -176,6 +176,9 @@ $(RX)/final.gds: $(call stamp,scripts/merge_gds.py $(RX)/final.odb $(LANE)/final
 # The DEF of each stage is written with its database
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
+# Release 1.1 is a functional ECO on the routed 1.0 strip
+include scripts/eco.mk
+
 # ----------------------------------------------------------------------------
 # Checks on the placed levels
 # ----------------------------------------------------------------------------
@@ -252,20 +255,22 @@ image-rx: $(RX)/final.def $(LANE)/fec_lane.lef scripts/layout_image.py
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, then a whole run of each, the lane first since the
-# top's levels check reads its verdict. The top is run whatever the lane's
+# Every level to GDS, release 1.1's ECO included, then a whole run of each,
+# the lane first since the top's levels check reads its verdict. The top is run whatever the lane's
 # verdict, and the target fails if either fails. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv. The project's own checks, the hand-off views and
 # their timing against the sign-off runs follow.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: gds-lane abstract-lane gds-rx
+signoff: gds-lane abstract-lane gds-rx eco-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/fec_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/fec_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fec_rx_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts shift-lane-final shift-rx handoff handoff-timing \
 	  handoff-timing-compare || status=1; \
+	$(MAKE) --no-print-directory eco-scripts shift-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

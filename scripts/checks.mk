@@ -159,8 +159,11 @@ vt-mix-bad:
 # Four-state simulation of the RTL
 # ----------------------------------------------------------------------------
 
+# FOUR_STATE_SOURCES replaces RTL files, as --replace rtl/NAME=PATH
+FOUR_STATE_SOURCES ?=
+
 four-state:
-	@$(call own_check,$(PYTHON) scripts/four_state/run_four_state.py $(CHECKS)/four_state,$(CHECKS)/four_state.log)
+	@$(call own_check,$(PYTHON) scripts/four_state/run_four_state.py $(CHECKS)/four_state $(FOUR_STATE_SOURCES),$(CHECKS)/four_state.log)
 
 # The checked stream's valid pipeline without its reset
 four-state-bad:
