@@ -37,10 +37,10 @@ pnr_run = mkdir -p $(BUILD)/$(1)/logs && \
     > $(BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
   || { tail -n 30 $(BUILD)/$(1)/logs/$(2)$(3).log; exit 1; }
 
-# $(call pnr_script,SCRIPT,LOG_DIR,STAGE) runs a stage whose database and
-# log go to a folder of its own
+# $(call pnr_script,SCRIPT,LOG_DIR,STAGE[,ENVIRONMENT]) runs a stage whose
+# database and log go to a folder of its own
 pnr_script = mkdir -p $(2) && \
-  $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2)/$(3).log 2>&1 \
+  $(4) $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2)/$(3).log 2>&1 \
   || { tail -n 30 $(2)/$(3).log; exit 1; }
 
 # ----------------------------------------------------------------------------
