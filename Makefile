@@ -307,10 +307,12 @@ shift-rx: $(RX)/final.def
 	python3 $(SCAN_DIR)/shift_check.py fec_rx $(RX)/final.v $(RX)/reports/scan_chains.rpt $(RX)/shift
 
 # The testbench with mutants, the flow through placement of both levels
-# with their floorplan checks and failing cases, equivalence, and the early
-# sign-off of both levels
+# with their floorplan checks and failing cases, equivalence, the early
+# sign-off of both levels, and the model and testbench of release 1.1's
+# patched sources
 ci: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
-    equiv-lane shift-lane four-state early-lane early-rx-netlist check-floorplan-rx check-floorplan-rx-bad
+    equiv-lane shift-lane four-state early-lane early-rx-netlist check-floorplan-rx check-floorplan-rx-bad \
+    model-check-eco function-eco
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -116,3 +116,74 @@ eco-frozen: $(ECO)/patch.tcl
 
 eco-frozen-check: $(ECO)/patch.tcl
 	$(PYTHON) scripts/eco_frozen.py $(ECO)/reports/patch.json signoff/fec_rx_eco.frozen.toml --check
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO database
+# ----------------------------------------------------------------------------
+
+# The 1.0 view scripts run unchanged on a build root whose fec_rx folder is
+# the ECO's, whose fec_lane folder is the lane's, and whose hand-off folder
+# for fec_rx is the ECO's own
+ECO_VIEW_ROOT := $(BUILD)/eco_views
+ECO_HANDOFF   := $(HANDOFF)/fec_rx_eco
+ECO_STAGES    := edit route final
+eco_view_env   = BUILD_DIR=$(ECO_VIEW_ROOT) $(1)
+
+$(ECO_VIEW_ROOT)/ready:
+	mkdir -p $(ECO_VIEW_ROOT)/handoff $(ECO_HANDOFF)
+	ln -sfn ../fec_rx_eco $(ECO_VIEW_ROOT)/fec_rx
+	ln -sfn ../fec_lane $(ECO_VIEW_ROOT)/fec_lane
+	ln -sfn ../../handoff/fec_rx_eco $(ECO_VIEW_ROOT)/handoff/fec_rx
+	date -u > $@
+
+eco_handoff_views = $(foreach stage,$(ECO_STAGES),$(stage).odb $(stage).def) fec_rx.gds fec_rx.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),fec_rx.$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),fec_rx.shift.$(corner).lib) fec_rx.v fec_rx.pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),fec_rx.$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),fec_rx.$(mode).sdc)
+
+.PHONY: handoff-eco
+handoff: handoff-eco
+handoff-eco: $(ECO_HANDOFF)/MANIFEST.txt
+
+$(ECO_HANDOFF)/MANIFEST.txt: $(addprefix $(ECO_HANDOFF)/,$(eco_handoff_views)) FORCE
+	$(handoff_lane_stage)
+	$(PYTHON) scripts/handoff_manifest.py $(@D) --level fec_rx --views $(strip $(eco_handoff_views))
+
+# Timing views, one session a corner
+$(ECO)/fec_rx.lef $(ECO)/fec_rx.slow.lib &: $(call stamp,$(RX_SET) flow/fec_rx/abstract.tcl \
+    $(ECO)/final.odb $(RX_SDC)) | $(ECO_VIEW_ROOT)/ready
+	$(call pnr_script,flow/fec_rx/abstract.tcl,$(ECO)/logs,abstract.slow,$(call eco_view_env,CORNER=slow))
+
+$(ECO)/fec_rx.typical.lib $(ECO)/fec_rx.fast.lib: $(ECO)/fec_rx.%.lib: $(call stamp,$(RX_SET) \
+    flow/fec_rx/abstract.tcl $(ECO)/final.odb $(RX_SDC)) | $(ECO_VIEW_ROOT)/ready
+	$(call pnr_script,flow/fec_rx/abstract.tcl,$(ECO)/logs,abstract.$*,$(call eco_view_env,CORNER=$*))
+
+ECO_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO)/fec_rx.shift.$(corner).lib)
+
+$(ECO_SHIFT_LIBS): $(ECO)/fec_rx.shift.%.lib: $(call stamp,$(RX_SET) $(LANE)/fec_lane.shift.%.lib \
+    flow/fec_rx/abstract_shift.tcl $(ECO)/final.odb $(CONSTRAINTS)/fec_rx.shift.sdc) | $(ECO_VIEW_ROOT)/ready
+	$(call pnr_script,flow/fec_rx/abstract_shift.tcl,$(ECO)/logs,abstract_shift.$*,$(call eco_view_env,CORNER=$*))
+
+# Netlists, constraints and parasitics
+$(addprefix $(ECO_HANDOFF)/fec_rx.,v pg.v) &: $(call stamp,$(RX_SET) flow/lib/handoff.tcl \
+    flow/fec_rx/handoff.tcl $(ECO)/final.odb) | $(ECO_VIEW_ROOT)/ready
+	$(call pnr_script,flow/fec_rx/handoff.tcl,$(ECO)/logs,handoff,$(call eco_view_env))
+
+$(addprefix $(ECO_HANDOFF)/fec_rx.,$(addsuffix .sdc,$(HANDOFF_MODES))): $(ECO_HANDOFF)/fec_rx.%.sdc: \
+    $(call stamp,$(RX_SET) $(LANE)/fec_lane.typical.lib flow/lib/handoff_sdc.tcl flow/fec_rx/handoff_sdc.tcl \
+    $(ECO)/final.odb $(CONSTRAINTS)/fec_rx.%.sdc) | $(ECO_VIEW_ROOT)/ready
+	$(call pnr_script,flow/fec_rx/handoff_sdc.tcl,$(ECO)/logs,handoff_sdc.$*,$(call eco_view_env,MODE=$*))
+
+$(addprefix $(ECO_HANDOFF)/fec_rx.,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(ECO)/final.def FORCE
+	@$(PYTHON) scripts/handoff_parasitics.py --level fec_rx --def $< --signoff $(SIGNOFF_RUNS)/fec_rx_eco --output $(@D)
+
+# Stage databases and the GDS are linked, abstracts and timing views copied
+$(foreach stage,$(ECO_STAGES),$(ECO_HANDOFF)/$(stage).odb $(ECO_HANDOFF)/$(stage).def): $(ECO_HANDOFF)/%: $(ECO)/%
+	@mkdir -p $(@D) && ln -sfr $< $@
+
+$(ECO_HANDOFF)/fec_rx.gds: $(ECO)/final.gds
+	@mkdir -p $(@D) && ln -sfr $< $@
+
+$(addprefix $(ECO_HANDOFF)/fec_rx.,lef $(handoff_libs)): $(ECO_HANDOFF)/%: $(ECO)/%
+	@mkdir -p $(@D) && cp $< $@
