@@ -34,3 +34,21 @@ fec_rx,setup_slack_ns,0.130191
 fec_rx,synth_cells,16239
 fec_rx,timed_endpoints,27426
 fec_rx,wire_length_um,337138
+fec_rx_eco,aspect_ratio,5.00131
+fec_rx_eco,bench_cycles,4228
+fec_rx_eco,bench_symbols_per_cycle,80
+fec_rx_eco,bench_window_end_ns,3107.48
+fec_rx_eco,bench_window_start_ns,1978.28
+fec_rx_eco,cell_area_um2,3505.75
+fec_rx_eco,core_area_um2,33604.9
+fec_rx_eco,die_area_um2,34139.2
+fec_rx_eco,excepted_endpoints,1016
+fec_rx_eco,exceptions,20
+fec_rx_eco,hold_slack_ns,0.005028
+fec_rx_eco,max_delays_ns,0.941
+fec_rx_eco,period_ns,0.941
+fec_rx_eco,power_mw,175.441
+fec_rx_eco,setup_slack_ns,0.131736
+fec_rx_eco,synth_cells,16768
+fec_rx_eco,timed_endpoints,27938
+fec_rx_eco,wire_length_um,350386

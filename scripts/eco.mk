@@ -187,3 +187,11 @@ $(ECO_HANDOFF)/fec_rx.gds: $(ECO)/final.gds
 
 $(addprefix $(ECO_HANDOFF)/fec_rx.,lef $(handoff_libs)): $(ECO_HANDOFF)/%: $(ECO)/%
 	@mkdir -p $(@D) && cp $< $@
+
+# The ECO's picture, its cells drawn apart from those of 1.0
+.PHONY: image-eco
+image-eco: $(ECO)/final.def $(RX)/final.def $(LANE)/fec_lane.lef scripts/layout_image.py
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen python3 scripts/layout_image.py --def $< --new-since $(RX)/final.def \
+	  --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/fec_lane.lef --output doc/images/fec_rx_eco.png \
+	  > $(ECO)/logs/layout_image.log 2>&1 || { tail -n 20 $(ECO)/logs/layout_image.log; exit 1; }

@@ -27,6 +27,7 @@ GROUPS = [
     ("repair",   "repair buffers", "#5ee05e"),
     ("other",    "other logic",    "#9a9a9a"),
 ]
+NEW_GROUP = ("new", "cells of the ECO", "#ffffff")
 
 # Units of the top by instance prefix, first match wins
 UNITS = [
@@ -77,6 +78,9 @@ def parse_arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=1800)
+    parser.add_argument("--new-since", help="DEF of an earlier layout, whose missing cells are drawn as new")
+    parser.add_argument("--window", nargs=2, type=float, metavar=("X0", "X1"),
+                        help="draw only this span of x, in um")
     return parser.parse_args()
 
 
@@ -261,9 +265,16 @@ def main():
     sizes = read_sizes(arguments.lef)
     units, die, components, nets = read_def(arguments.def_file)
     groups = assign_groups(components, nets)
+    legend = list(GROUPS)
+    if arguments.new_since:
+        _, _, earlier, _ = read_def(arguments.new_since)
+        for name in groups:
+            if name not in earlier:
+                groups[name] = NEW_GROUP[0]
+        legend.append(NEW_GROUP)
 
     counts = collections.Counter(groups.values())
-    for key, label, _ in GROUPS:
+    for key, label, _ in legend:
         print(f"{label:16s} {counts[key]:7d}")
 
     layout, top = read_wires(arguments.def_file, arguments.lef)
@@ -272,7 +283,7 @@ def main():
     # Drawing order, bottom first
     styles = [("partition", PARTITION), ("sram", SRAM)]
     styles += [("wires", WIRES)]
-    styles += [(key, colour) for key, _, colour in GROUPS]
+    styles += [(key, colour) for key, _, colour in legend]
     styles += [("frames", OUTLINE), ("labels", TEXT)]
     styles += [("background cover", BACKGROUND), ("partition cover", PARTITION), ("sram cover", SRAM)]
     layers = {key: layout.layer(1000 + index, 0) for index, (key, _) in enumerate(styles)}
@@ -305,7 +316,9 @@ def main():
     # Legend under the strip
     y = die_box.bottom * layout.dbu - LEGEND_OFFSET
     x = die_box.left * layout.dbu + 2.0
-    for key, label, _ in GROUPS:
+    if arguments.window:
+        x = arguments.window[0] + 2.0
+    for key, label, _ in legend:
         top.shapes(layers[key]).insert(db.DBox(x, y, x + SWATCH, y + SWATCH))
         x += SWATCH + 1.5
         x += add_label(top, layers, "background", label, x, y + 0.3, LEGEND_TEXT, centred=False) + 7.0
@@ -334,6 +347,8 @@ def main():
             view.insert_layer(view.end_layers(), node)
 
     bounds = top.dbbox().enlarged(1.5, 1.5)
+    if arguments.window:
+        bounds = db.DBox(arguments.window[0], bounds.bottom, arguments.window[1], bounds.top)
     height = round(arguments.width * bounds.height() / bounds.width())
     view.zoom_box(bounds)
     view.save_image_with_options(arguments.output, arguments.width, height, 0, 2, 0, bounds, False)
