@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import sys
 
@@ -38,9 +39,24 @@ def main():
     # The run must be of this very layout, and its parasitics check must
     # have passed
     inputs = report.get("inputs", {})
-    read = [sha for name, sha in inputs.items() if name.endswith(f"{args.level}/final.def")]
+    # An ECO's run also reads the layout it started from, so the DEF is
+    # found by its own path, and must be the one that the run exported
+    read = [sha for name, sha in inputs.items() if os.path.normpath(name) == os.path.normpath(args.layout)]
     if len(read) != 1:
-        sys.exit(f"FAIL handoff_parasitics {args.level}: the sign-off report names no final DEF of {args.level}")
+        sys.exit(f"FAIL handoff_parasitics {args.level}: the sign-off report names no input {args.layout}")
+    export = os.path.join(args.signoff, "layout", "export.tcl")
+    analysed = None
+    if os.path.isfile(export):
+        with open(export) as stream:
+            for line in stream:
+                match = re.match(r'\s*set ::so::def "(.*)"\s*$', line)
+                if match:
+                    analysed = match.group(1)
+    if analysed is None:
+        sys.exit(f"FAIL handoff_parasitics {args.level}: {export} names no analysed DEF")
+    if os.path.realpath(analysed) != os.path.realpath(args.layout):
+        sys.exit(f"FAIL handoff_parasitics {args.level}: the sign-off run in {args.signoff} analysed {analysed}, "
+                 f"not {args.layout}")
     if read[0] != sha256(args.layout):
         sys.exit(f"FAIL handoff_parasitics {args.level}: the sign-off run in {args.signoff} read another layout "
                  f"than {args.layout}")
