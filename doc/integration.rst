@@ -715,3 +715,87 @@ held at 1, which has a falling edge alone, and loses the clock behind the
 partition's 11 gates. Holding SE at 0 on those gate pins, as flat timing
 does, keeps the clock. The partition's lane clock reference pin lies
 behind such a gate.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds the four lane counters ``SYMBOL_ERRORS_LANE0`` to
+``SYMBOL_ERRORS_LANE3`` at top node addresses 0x0B to 0x0E (interface
+datasheet, section 6.4). They are made as an ECO on the routed strip of
+release 1.0, so the partitions, their views and everything that the
+sections above give for the partition are unchanged. This section gives
+what differs for the strip (Run record: release 1.1 strip ECO).
+
+11.1 Outline, pins and supply
+-----------------------------
+
+Ports, pin shapes, pin order, die and core are those of release 1.0. The
+sign-off command's frozen check compared them with the 1.0 final layout in
+run 62 and found them unchanged, and found no 1.0 cell moved or resized.
+Sections 2, 3, 5 and 6 hold for release 1.1 as written. Section 4 holds
+too, with the figures of 11.4.
+
+11.2 Scan chains
+----------------
+
+The 128 new flops are rising-edge ``core_clk`` scan flops, eight on each
+top chain, between two rising-edge core flops of that chain. The lane
+chains are unchanged. The top chains of release 1.1 are given below.
+
+.. table:: top scan chains of release 1.1
+
+   ================ ======= ============================================= ======= ======== ======================
+   chains           flops   clocks, in order                              lockups inverted pins
+   ================ ======= ============================================= ======= ======== ======================
+   48 to 55         315     ``core_clk``, ``ring_clk``                    1       yes      west, as in section 8
+   56 to 61         315     ``core_clk``, ``ring_clk``                    1       yes      east, as in section 8
+   62, 63           314     ``core_clk``, ``ring_clk``                    1       no       east, as in section 8
+   ================ ======= ============================================= ======= ======== ======================
+
+Each chain gained an even number of flops, so each delivers its data
+inverted exactly where it did in release 1.0. The top chains hold 5,038
+flops, and all chains 20,006. The shift simulation of the final netlist
+returned the pattern of each of chains 48 to 63 after the number of
+cycles above, with the inversion above (run 63).
+
+11.3 Hand-off views
+-------------------
+
+``make handoff`` also gathers the views of the release 1.1 strip into
+``build/handoff/fec_rx_eco/``, with the file names of section 10.1
+(``fec_rx.gds``, ``fec_rx.lef`` and so on). The stage databases are
+``edit``, ``route`` and ``final``. The views are written by the same
+scripts as those of release 1.0, from the ECO's final database and its
+sign-off run. The LEF keeps the pins and outline of release 1.0, and every
+other view is new. A chip takes the partition's views of section 10 for
+both releases.
+
+11.4 Timing and clocks
+----------------------
+
+The worst slacks and clock figures of the release 1.1 strip, from its
+sign-off run 62 and the project's own checks in run 63, are given below
+beside release 1.0 (runs 36 and 37).
+
+.. table:: strip figures of releases 1.0 and 1.1
+
+   ==================================== ============= ============= =======
+   figure                               release 1.0   release 1.1   run
+   ==================================== ============= ============= =======
+   setup at SS, strip                   +130.2 ps     +131.7 ps     62
+   hold at FF, strip                    +3.2 ps       +5.0 ps       62
+   setup at SS, flat                    +64.8 ps      +64.8 ps      63
+   hold at FF, flat                     +1.4 ps       +1.4 ps       63
+   core clock insertion, latest         277.8 ps      286.6 ps      63
+   core clock skew at the registers     27.4 ps       35.8 ps       63
+   core clock slew, worst pin at TT     27.9 ps       34.5 ps       62
+   static IR drop                       1.69%         1.69%         62
+   SRAM half-cycle paths                met           met           63
+   ==================================== ============= ============= =======
+
+The worst flat paths lie inside a partition and did not change. The mean
+core clock arrival at the strip's port registers, against which the port
+budgets of section 5 count, came 1.5 ps later at SS (250.1 ps against
+248.6 ps) and 0.8 ps later at FF, and the ring clock's moved by 0.1 ps. The new flops reach
+the core tree through 11 leaf buffers of their own, each beside an
+existing leaf and driven from that leaf's parent net.

@@ -68,6 +68,17 @@ that decided something follows the table in its own file.
    50  fec_lane          release  43194a9   +64.8    0        +1.4     0        0     2,586        release.rst
    51  fec_rx            release  43194a9   +130.2   0        +3.2     0        0     3,375        release.rst
    52  both              checks   43194a9   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
+   53  fec_rx_eco        edit     3934b72*  n/a      n/a      n/a      n/a      n/a   n/a          eco.rst
+   54  fec_rx_eco        final    3934b72*  +124.5   0        +6.0     0        0     3,614        eco.rst
+   55  fec_rx_eco        final    3934b72*  +124.5   0        +6.0     0        0     n/a          eco.rst
+   56  fec_rx_eco        final    3934b72*  -256.5   n/a      +5.8     0        0     n/a          eco.rst
+   57  fec_rx_eco        final    7075cdd   +123.6   0        +6.1     0        0     n/a          eco.rst
+   58  fec_rx_eco        frozen   7075cdd   n/a      n/a      n/a      n/a      n/a   n/a          eco.rst
+   59  fec_rx_eco        sign-off 7075cdd   +130.4   0        +5.0     0        0     3,510        eco.rst
+   60  fec_rx_eco        checks   7075cdd   +64.8    0        +1.4     n/a      n/a   n/a          eco.rst
+   61  fec_rx_eco        final    c531f76   +124.7   0        +6.0     0        0     3,594        eco.rst
+   62  fec_rx_eco        sign-off 8dfd986   +131.7   0        +5.0     0        0     3,506        eco.rst
+   63  fec_rx_eco        checks   8dfd986   +64.8    0        +1.4     n/a      n/a   n/a          eco.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -83,4 +94,6 @@ the function checks of the committed one. Runs 48 and 49 tried a
 testbench that the sign-off command refused, which was not kept (both
 failed its design check). Runs 44 and 47 time the hand-off
 views from OpenSTA alone, and their WNS and hold are the worst of both
-levels.
+levels. Runs 53 to 63 are release 1.1's ECO on the strip: flow runs of
+its stages (reported at their final stage), its sign-off runs, and the own
+checks on its database, whose WNS and hold are those of flat timing.

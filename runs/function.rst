@@ -321,3 +321,56 @@ registers run and failed ring_reset with ``lane 2 NODE_ID came back
 forwarded 8 times``. A swap of two ``port_id`` bits that are equal in ``B4``
 shows in neither value, because the complement keeps them equal. That is 12
 of the 28 pairs.
+
+Run 62: the release 1.1 testbench
+=================================
+
+Release 1.1 patches the reference model and the testbench in eco/, and the
+sign-off command ran its function checks on the patched RTL and testbench
+in run 62, the whole run of the ECO's configuration (Run record: release
+1.1 strip ECO). The model gains the per-lane counts of each codeword, one
+to each lane i mod 4 of the symbols that ``SYMBOL_ERRORS`` counts, with 8
+unit tests (37 in all), and the case files are unchanged. The testbench
+adds no run. Its checks of the four lane counters are given below.
+
+.. table:: lane counter checks by run
+
+   =========== ====================================================================================
+   run         check
+   =========== ====================================================================================
+   workload    streams stopped after the throughput window, then every counter read exactly, each
+               lane counter against its count from the cases, and the four summed against
+               ``SYMBOL_ERRORS``
+   errors      reads of ``SYMBOL_ERRORS`` and the lane counters in turn during traffic, 37 reads,
+               each at a known core sampling edge; one delay from a codeword's checked beat to the
+               edge that counts it must explain every read, and at least one lane read must be
+               sampled at an edge that increments its lane (4 of 29 were); then the exact check
+   core_reset  a second core reset in traffic, released so that a read of ``SYMBOL_ERRORS_LANE2``
+               is sampled at the first core edge out of reset, answered RESET or 0; then every lane
+               counter and ``SYMBOL_ERRORS`` read 0
+   registers   0x0B to 0x0E read with the core handshake and refuse writes, 0x0F and above are
+               refused; exact check with the sum, including 400 cycles in bypass
+   ring_reset  bounds of every counter, lane counters included, at the end
+   =========== ====================================================================================
+
+The case data holds single errors on every lane, two errors on one lane and
+on two lanes in one codeword, and uncorrectable codewords, which add
+nothing. In run 62 the bench, coverage and mutant checks passed: lines
+99.3% and branches 98.0%, 30 of 30 drawn mutants and 19 of 20 in control
+logic caught, with the twelve runs taking 19.6 s of simulation against the
+limit of 40 s. The one survivor is ``u_slice4.write_address[1]`` inverted,
+argued above. The mutant of the new lane decode in ``fec_rx`` was drawn
+and caught.
+
+Each new check was seen to fail on a bad copy of the patched RTL in the
+simulator. Lane 1 counting lane 2's symbols failed the workload, errors,
+registers, core_reset and ring_reset runs (``top SYMBOL_ERRORS_LANE1
+reads 0000010c, expected 00000117``, and ``lane symbol counters sum to
+00000416, SYMBOL_ERRORS reads 00000421``). Lanes 0 and 1 at swapped
+addresses failed four runs. Lane counters one core cycle late passed every
+exact check and failed only the errors run's shared delay (``lane counter
+reads fit delays ...01000..., SYMBOL_ERRORS reads ...00100...``).
+
+The bench cannot see a counter wrap at 2^32, and the sum at one edge is
+seen only with the streams stopped and through the shared delay, because
+the top node holds one request at a time.
