@@ -155,6 +155,12 @@ final layout.
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS fec_rx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The RTL check proved all but 33 of its 19,867 compare points, and those,
+in the decoder's field inverter and locator, rest on 20,000 random cycles,
+as 35 points there did for release 1.0. None of them lies in logic that
+the patch changed. The equivalence check with the patched RTL's synthesis
+proved every point.
+
 The changes against the 1.0 final layout, as the frozen check counted
 them, and the ECO's targets are given below.
 
