@@ -793,6 +793,11 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
    offsets       All four lanes reset three times with new bit offsets, twelve more offsets in all.
    ============= ==============================================================================================
 
+Release 1.1 adds no run. Its patched testbench checks the four lane
+counters of the top node in the workload, errors, core_reset, registers and
+ring_reset runs, against per-lane counts that the patched reference model
+also gives (Run record: testbench, coverage and mutants, run 62).
+
 12.3 Further checks
 -------------------
 
@@ -829,3 +834,9 @@ pitches, the elastic buffer's need against its depth and the lane skew
 held at 100 ppm. The SRAM margins of 7.3 were measured as path slack with
 the duty-cycle allowance counted (Run record: half-cycle paths of the
 SRAMs), and still rest on the SRAM's typical-only Liberty.
+
+Release 1.1 leaves two items open. No run reaches a lane counter's wrap at
+2^32, and no register can preload one. The interface datasheet does not
+bound how long a read of a core or lane register is still answered RESET
+after its domain leaves reset, so a value sampled at the first core edge
+out of reset has not been seen (Run record: release 1.1 strip ECO).
