@@ -79,6 +79,10 @@ that decided something follows the table in its own file.
    61  fec_rx_eco        final    c531f76   +124.7   0        +6.0     0        0     3,594        eco.rst
    62  fec_rx_eco        sign-off 8dfd986   +131.7   0        +5.0     0        0     3,506        eco.rst
    63  fec_rx_eco        checks   8dfd986   +64.8    0        +1.4     n/a      n/a   n/a          eco.rst
+   64  fec_lane          release  5a0753f   +64.8    0        +1.4     0        0     2,586        release.rst
+   65  fec_rx            release  5a0753f   +130.2   0        +3.2     0        0     3,375        release.rst
+   66  fec_rx_eco        release  5a0753f   +131.7   0        +5.0     0        0     3,506        release.rst
+   67  all               checks   5a0753f   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis

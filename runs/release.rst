@@ -6,7 +6,84 @@
 Run record: releases
 ====================
 
-1. Release 1.0.1 (runs 50 to 52)
+1. Release 1.1 (runs 64 to 67)
+==============================
+
+Release 1.1 is commit 5a0753f, tagged ``v1.1``. It adds the four lane
+counters of the top node as an ECO on the routed strip of release 1.0
+(Run record: release 1.1 strip ECO). A fresh clone of that commit, with an
+empty ``build/`` and the locked limits beside it, ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+at the Makefile's pinned eight threads. That rebuilt both levels of
+release 1.0 from synthesis to GDS, then the ECO from the patched sources
+to its GDS, signed off each with the release bars (run 64 for
+``fec_lane``, run 65 for ``fec_rx``, run 66 for the ECO's strip), ran the
+project's own checks and the shift of every chain on both top databases,
+wrote the hand-off views of all three, and timed the 1.0 levels from their
+views alone (run 67). The whole command took 130.3 minutes (7,820 s)
+and ended with status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_rx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 5.00% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 5.59% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx/final.def
+   handoff: fec_rx 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_timing fec_lane: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 12 models
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 5.00% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 5.56% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   16 passed, 0 failed
+
+The first block of own checks is on the 1.0 strip, the second on the
+ECO's. The final DEFs and databases of both 1.0 levels are the same files,
+byte for byte, as those of release 1.0, and the ECO's final DEF is the same
+file as that of run 61. The record check passed at all three, so every
+main figure lies within 2% of runs/signoff.csv, which holds the ECO's
+figures from run 62. The ECO's frozen figures equal run 62's: 1,185 cells
+added, 220 removed, none moved or resized, and 2,512 nets routed again.
+
+The release carries the weaknesses that the README lists: hold margins
+of 1.4 ps in the partition and 5.0 ps at the strip at FF, two hold-buffer
+causes over their planned share within budget, two control mutants of the
+partition that no port of the strip can show, the lane counters' wrap
+that no run reaches, the length of RESET answers after a reset that the
+interface datasheet leaves open, release 1.1's hand-off views not timed
+alone, and CI over its 20-minute aim.
+
+2. Release 1.0.1 (runs 50 to 52)
 ================================
 
 Release 1.0.1 is commit 43194a9, tagged ``v1.0.1``. It changes no RTL and
@@ -72,7 +149,7 @@ Runs 41 to 43 signed off the layouts of release 1.0 again, with the
 project's own checks, at the start of this release's work. Their figures
 equal those of runs 38 to 40, and the final DEFs were the same files.
 
-2. Release 1.0 (runs 38 to 40)
+3. Release 1.0 (runs 38 to 40)
 ==============================
 
 Release 1.0 is commit 3d4017c, tagged ``v1.0``. A fresh clone of that
