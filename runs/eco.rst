@@ -211,11 +211,13 @@ against 27.9 ps on 1.0, and its skew at the registers 26.3 ps against
 18.4 ps, both within the limits of 60 ps and the plan's 100 ps.
 
 CI runs the ECO's function check and the patched model's tests beside
-those of release 1.0. On a clean clone of commit fcbd6a0, with run 63's
-checks running beside it on the same machine, CI passed in 1,510 s
-(25.2 minutes) against its aim of 20 minutes. The function checks took
-433 s for ``fec_rx``, 323 s for ``fec_lane`` and 458 s for the ECO, and the
-CI of the previous landing, without the ECO's check, took 929 s.
+those of release 1.0. On a clean clone of commit 286b8ab, with nothing
+else running on the machine, CI passed in 1,357 s (22.6 minutes) against
+its aim of 20 minutes. The three function checks took 426 s for
+``fec_rx``, 275 s for ``fec_lane`` and 409 s for the ECO, to the end of
+their mutants. An earlier clone, of commit fcbd6a0, took 1,510 s with
+run 63's checks running beside it. CI of the previous landing, without
+the ECO's check, took 929 s.
 
 6. Left open
 ============
@@ -231,5 +233,5 @@ CI of the previous landing, without the ECO's check, took 929 s.
   1.0 names in the layout.
 * The hand-off views of release 1.1 were not timed alone in OpenSTA as
   those of 1.0 were (run 47).
-* CI is 5 minutes over its 20-minute aim, mostly in the three function
+* CI is 2.6 minutes over its 20-minute aim, mostly in the three function
   checks, which run one after another.
