@@ -113,7 +113,8 @@ $(LANE)/place.odb: $(call stamp,$(LANE_SET) flow/fec_lane/place.tcl \
     $(LANE)/pdn.odb $(LANE_SDC) $(SCAN_DIR)/stitch.tcl)
 	$(call pnr_run,fec_lane,place)
 
-$(LANE)/cts.odb: $(call stamp,$(LANE_SET) flow/fec_lane/cts.tcl $(LANE)/place.odb $(LANE_SDC))
+$(LANE)/cts.odb: $(call stamp,$(LANE_SET) flow/fec_lane/cts.tcl $(LANE)/place.odb $(LANE_SDC) \
+    $(SCAN_DIR)/reorder.tcl)
 	$(call pnr_run,fec_lane,cts)
 
 $(LANE)/route.odb: $(call stamp,$(LANE_SET) flow/fec_lane/route.tcl $(LANE)/cts.odb $(LANE_SDC))
@@ -161,7 +162,8 @@ $(RX)/place.odb: $(call stamp,$(RX_SET) flow/fec_rx/place.tcl \
     $(RX)/pdn.odb $(RX_SDC) $(SCAN_DIR)/stitch.tcl)
 	$(call pnr_run,fec_rx,place)
 
-$(RX)/cts.odb: $(call stamp,$(RX_SET) flow/fec_rx/cts.tcl $(RX)/place.odb $(RX_SDC))
+$(RX)/cts.odb: $(call stamp,$(RX_SET) flow/fec_rx/cts.tcl $(RX)/place.odb $(RX_SDC) \
+    $(SCAN_DIR)/reorder.tcl)
 	$(call pnr_run,fec_rx,cts)
 
 $(RX)/route.odb: $(call stamp,$(RX_SET) flow/fec_rx/route.tcl $(RX)/cts.odb $(RX_SDC))

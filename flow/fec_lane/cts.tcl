@@ -25,6 +25,19 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Scan order on the tree
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed. Their hops
+# are ordered again here, by clock leaf and arrival, so that few of them
+# capture on a later clock than they launch on (see reorder.tcl).
+estimate_parasitics -placement
+report_scan_hold tree
+source $scan_reorder
+estimate_parasitics -placement
+report_scan_hold reordered
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -42,6 +55,7 @@ check_legal_placement [file join $report_dir cts.placement.rpt]
 check_supplies [file join $report_dir cts.supplies.rpt]
 estimate_parasitics -placement
 report_stage cts
+report_scan_hold cts
 report_clock_skew > [file join $report_dir cts.skew.rpt]
 report_clock_latencies [file join $report_dir cts.latency.rpt]
 

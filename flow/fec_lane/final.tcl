@@ -60,3 +60,4 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 report_stage final
+report_scan_hold final

@@ -63,3 +63,4 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir route.spef]
 read_spef [file join $build_dir route.spef]
 report_stage route
+report_scan_hold route

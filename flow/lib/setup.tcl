@@ -77,6 +77,7 @@ set sdc_func        [file join $constraints_dir $design.func.sdc]
 set sdc_shift       [file join $constraints_dir $design.shift.sdc]
 set scan_swap       [file join $scan_dir swap.tcl]
 set scan_stitch     [file join $scan_dir stitch.tcl]
+set scan_reorder    [file join $scan_dir reorder.tcl]
 
 source [file join $flow_root flow lib views.tcl]
 source [file join $flow_root flow lib checks.tcl]
