@@ -63,10 +63,13 @@ set chain_count        12
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_max_skew_ps    40
-set hold_margin_ps     0
-
-# Sign-off extracts the routed wires afresh and has read hold up to 1 ps
-# worse than the router's own extraction, so the repair on extracted wires
-# aims 2 ps past zero. The clock tree and global routes get no margin.
-set route_hold_ps      0
-set eco_hold_ps        2
+# Hold aims. Release 1.0 repaired to 2 ps on the extracted wires and signed
+# off at +1.4 ps, a loss of 0.6 ps, and two extractions of the same layout
+# differed by up to 1.6 ps, so the repair on extracted wires aims at 8 ps
+# for a margin of 5 ps at sign-off. With the scan hops ordered on the tree,
+# an aim of 9 ps at the tree took 782 hold cells where an aim of zero on the
+# stitched order had taken 1,198, so the tree and the global routes aim high
+# too and leave little for the extracted wires.
+set hold_margin_ps     9
+set route_hold_ps      5
+set eco_hold_ps        8

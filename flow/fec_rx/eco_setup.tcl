@@ -32,6 +32,12 @@ set eco_chain_domain    core_clk
 # Routing
 # ----------------------------------------------------------------------------
 
+# The ECO routes only changed nets. Release 1.1 repaired to 6 ps on the
+# extracted wires and signed off at +5.0 ps, a loss of 1.0 ps, and two
+# extractions of one layout differed by up to 1.6 ps, so it aims at 8 ps for
+# a margin of 5 ps at sign-off.
+set eco_hold_ps         8
+
 # 1 routes every signal net again as the 1.0 final stage does, 0 routes
 # only the nets that the ECO adds or changes
 set eco_reroute_all     0

@@ -102,11 +102,14 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_max_skew_ps    60
 set sram_inverter      INVx3_ASAP7_75t_L
 set sram_read_buffer   BUFx8_ASAP7_75t_L
-set hold_margin_ps     0
-
-# The top's ECO routes every signal net again (see final.tcl), which moves
-# hold from the extraction that it repaired against. A lockup latch into a
-# falling-edge slice flop, whose hold margin is only the latch's delay, came
-# out 4.9 ps below its target, so the ECO aims 6 ps past zero.
-set route_hold_ps      0
-set eco_hold_ps        6
+# Hold aims. The final stage routes every signal net again after its
+# repair (see final.tcl), which moves hold from the extraction that it
+# repaired against: release 1.0 aimed at 6 ps and signed off at +3.2 ps, a
+# loss of 2.8 ps, and one hop had lost 4.9 ps to such a reroute. The
+# repair before that reroute therefore aims at 10 ps for a margin of 5 ps
+# at sign-off. With the scan hops ordered on the tree, an aim of 10 ps at
+# the tree took 280 hold cells, so the tree and the global routes aim high
+# too.
+set hold_margin_ps     10
+set route_hold_ps      6
+set eco_hold_ps        10
