@@ -30,6 +30,11 @@ $(ECO_SRC)/patched: $(call stamp,$(ECO_PATCHES) $(ECO_FROZEN))
 
 $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%.sv $(ECO_SRC)/model/%.py: $(ECO_SRC)/patched ;
 
+# The copies are made by the rule above, so make would take them for
+# intermediate files and delete them at the end of the run, and the next
+# run could not stamp them
+.PRECIOUS: $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%.sv $(ECO_SRC)/model/%.py
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
