@@ -94,3 +94,14 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between chain segments of different clocks or edges"
+
+# ----------------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------------
+
+# Two extractions of one layout have differed by up to 1.6 ps, and a chip
+# analysis extracts the block again, so hold is kept 5 ps past zero at
+# every corner and in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

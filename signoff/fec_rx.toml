@@ -106,3 +106,14 @@ name = "fec_lane"
 lef  = "build/fec_lane/fec_lane.lef"
 gds  = "build/fec_lane/final.gds"
 lib  = { slow = "build/fec_lane/fec_lane.slow.lib", typical = "build/fec_lane/fec_lane.typical.lib", fast = "build/fec_lane/fec_lane.fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------------
+
+# Two extractions of one layout have differed by up to 1.6 ps, and a chip
+# analysis extracts the block again, so hold is kept 5 ps past zero at
+# every corner and in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

@@ -108,23 +108,36 @@ gds  = "build/fec_lane/final.gds"
 lib  = { slow = "build/fec_lane/fec_lane.slow.lib", typical = "build/fec_lane/fec_lane.typical.lib", fast = "build/fec_lane/fec_lane.fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------------
+
+# Two extractions of one layout have differed by up to 1.6 ps, and a chip
+# analysis extracts the block again, so hold is kept 5 ps past zero at
+# every corner and in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
 
-# The logic patch adds 759 cells and removes 220, and 11 clock leaf buffers
-# serve the 128 new flops. Timing repair of the new paths, and hold repair
-# where the new wires and clock leaves move 1.0 paths, is allowed up to 530
-# cells more. No 1.0 cell may move or change size. Nets routed again have no
-# target: the router moves sound wires of neighbouring nets to make way, in
-# each of the ECO's two routing passes, so their count follows the router's
-# choices rather than the patch.
+# The bounds are taken from the patch report of the strip that the ECO is
+# applied to, before its layout runs. The logic patch adds 758 cells and
+# removes 218, and 11 clock leaf buffers serve the 128 new flops. Timing
+# repair of the new paths, and hold repair where the new wires and clock
+# leaves move 1.0 paths, is allowed up to 530 cells more, as in release 1.1.
+# No 1.0 cell may move or change size. Nets routed again have no target:
+# the router moves sound wires of neighbouring nets to make way, in each of
+# the ECO's two routing passes, so their count follows the router's choices
+# rather than the patch.
 [[goal]]
 figure = "cells_added"
-max    = 1300
+max    = 1299
 
 [[goal]]
 figure = "cells_removed"
-max    = 220
+max    = 218
 
 [[goal]]
 figure = "cells_moved"
