@@ -136,7 +136,8 @@ HOLD_RUN    ?=
 
 hold-report:
 	@$(PYTHON) scripts/hold_report.py --output $(HOLD_REPORT) --logs $(CHECKS) --openroad "$(OPENROAD)" \
-	  --time-limit $(CHECK_TIME_LIMIT) --run "$(HOLD_RUN)" fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF)
+	  --time-limit $(CHECK_TIME_LIMIT) --run "$(HOLD_RUN)" fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF) \
+	  fec_rx_eco=$(BUILD)/fec_rx_eco/final.def
 
 # Every hold buffer of the lane turned into the largest buffer
 hold-buffers-bad:

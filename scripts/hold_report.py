@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# hold_report.py    Hold-buffer report of both levels by cause
+# hold_report.py    Hold-buffer report of every level by cause
 # ============================================================================
 
 import argparse
@@ -16,7 +16,33 @@ from concurrent.futures import ThreadPoolExecutor
 
 SCRIPT = "scripts/hold_buffers.tcl"
 
-LEVEL_TITLES = {"fec_lane": "Lane partition", "fec_rx": "Receiver strip"}
+LEVEL_TITLES = {"fec_lane": "Lane partition", "fec_rx": "Receiver strip", "fec_rx_eco": "ECO strip"}
+
+# The ECO strip is checked as a strip, against the strip's budget
+CHECK_LEVELS = {"fec_rx_eco": "fec_rx"}
+
+# Hold cells by cause in the earlier releases: cells and share of cell
+# area. Release 1.0's come from its report (runs 34 and 36), release 1.1's
+# from the same check on its ECO database rebuilt from its tag, which gave
+# the 5.56% of run 63.
+REFERENCES = {
+    "fec_lane": ("release 1.0", {
+        "input": (583, 1.99), "boundary": (0, 0.0), "sram": (0, 0.0), "shift": (1277, 3.01),
+        "mac_delay": (0, 0.0), "output": (0, 0.0), "internal": (0, 0.0), "unclassified": (0, 0.0),
+        "total": (1860, 5.00)}),
+    "fec_rx": ("release 1.0", {
+        "input": (0, 0.0), "boundary": (17, 0.04), "sram": (0, 0.0), "shift": (281, 0.67),
+        "mac_delay": (1606, 4.86), "output": (2, 0.00), "internal": (9, 0.02), "unclassified": (0, 0.0),
+        "total": (1915, 5.59)}),
+    "fec_rx_eco": ("release 1.1", {
+        "input": (0, 0.0), "boundary": (17, 0.04), "sram": (0, 0.0), "shift": (294, 0.67),
+        "mac_delay": (1606, 4.68), "output": (100, 0.17), "internal": (9, 0.01), "unclassified": (0, 0.0),
+        "total": (2026, 5.56)}),
+}
+
+# A MAC output needs a port buffer whatever its hold, and the other output
+# ports have this one
+PLAIN_PORT_BUFFER = ("BUFx2_ASAP7_75t_L", 0.27 * 0.27)
 
 CAUSES = [
     ("input", "SerDes input pins to their capture registers"),
@@ -31,7 +57,7 @@ CAUSES = [
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Hold-buffer report of both levels")
+    parser = argparse.ArgumentParser(description="Hold-buffer report of every level")
     parser.add_argument("levels", nargs="+", metavar="LEVEL=DEF")
     parser.add_argument("--output", required=True)
     parser.add_argument("--logs", required=True)
@@ -82,14 +108,16 @@ def checksum(path):
 def run_check(level, database, arguments, tables):
     log_path = os.path.join(arguments.logs, f"hold_buffers.{level}.log")
     table_path = os.path.join(tables, f"{level}.rst")
-    environment = dict(os.environ, HOLD_LEVEL=level, HOLD_DEF=database, HOLD_RST=table_path)
+    environment = dict(os.environ, HOLD_LEVEL=CHECK_LEVELS.get(level, level), HOLD_DEF=database,
+                       HOLD_RST=table_path)
     command = ["timeout", str(arguments.time_limit), *shlex.split(arguments.openroad),
                "-no_splash", "-exit", SCRIPT]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
     with open(log_path) as log:
         lines = log.read().splitlines()
-    verdicts = [line for line in lines if re.match(rf"(PASS|FAIL) hold_buffers {level}\b", line)]
+    check_level = CHECK_LEVELS.get(level, level)
+    verdicts = [line for line in lines if re.match(rf"(PASS|FAIL) hold_buffers {check_level}\b", line)]
     unclassified = [line.split(" ", 2)[2] for line in lines if line.startswith("unclassified cell ")]
     table = None
     if os.path.exists(table_path):
@@ -102,11 +130,49 @@ def run_check(level, database, arguments, tables):
 
 
 def total_row(table):
+    return cause_rows(table).get("total")
+
+
+def cause_rows(table):
+    names = {cause for cause, _ in CAUSES} | {"total"}
+    rows = {}
     for line in table.splitlines():
         fields = line.split()
-        if fields and fields[0] == "total":
-            return fields[1:5]
-    return None
+        if fields and fields[0] in names:
+            rows[fields[0]] = fields[1:5]
+    return rows
+
+
+def reference_lines(level, table):
+    if level not in REFERENCES:
+        return []
+    release, figures = REFERENCES[level]
+    rows = cause_rows(table)
+    body = []
+    for cause in [name for name, _ in CAUSES] + ["total"]:
+        cells, _, share, _ = rows[cause]
+        before_cells, before_share = figures[cause]
+        body.append((cause, f"{int(cells):,}", share, f"{before_cells:,}", f"{before_share:.2f}%"))
+    text = ["", f"The same causes in {release} are given below for comparison.", "",
+            f".. table:: hold cells of {level} by cause, against {release}", ""]
+    text += rst_table(("cause", "cells", "share", f"cells {release.split()[-1]}",
+                       f"share {release.split()[-1]}"), body)
+    return text
+
+
+def port_buffer_lines(level, table):
+    cells, area, share, _ = cause_rows(table)["mac_delay"]
+    if int(cells) == 0:
+        return []
+    total_cells, total_area, total_share, _ = cause_rows(table)["total"]
+    cell_area = float(area) / (float(share.rstrip("%")) / 100.0)
+    name, plain_area = PLAIN_PORT_BUFFER
+    plain = int(cells) * plain_area
+    return [""] + paragraph(
+        f"Each of the {int(cells):,} MAC delay cells is also its port's buffer. A plain port buffer "
+        f"({name}, as on the other output ports) would take {plain:.2f} um2 of their {float(area):.2f} um2 "
+        f"anyway, {100.0 * plain / cell_area:.2f}% of cell area. This is information beside the count, "
+        f"which is unchanged.")
 
 
 # ----------------------------------------------------------------------------
@@ -118,7 +184,7 @@ def write_report(results, arguments):
     run = arguments.run or "no numbered run of the run table"
     state = work_tree_state(arguments.output)
     rule = ".. " + "=" * 75
-    text = [rule, f".. {name}    Generated hold-buffer report of both levels", rule, ""]
+    text = [rule, f".. {name}    Generated hold-buffer report of every level", rule, ""]
     text += textwrap.wrap(
         f"Generated by ``{arguments.command}`` ({SCRIPT} and scripts/hold_report.py) at {state}, "
         f"from the databases of {run}:", width=78, initial_indent=".. ", subsequent_indent="   ",
@@ -133,7 +199,7 @@ def write_report(results, arguments):
         "",
     ]
     text += paragraph(
-        "The hold cells of both levels are measured on the final layouts and sorted by the cause "
+        "The hold cells of every level are measured on the final layouts and sorted by the cause "
         "of the path they lie on, against the hold-buffer budget of the specification (section "
         f"10.1, Hold buffers). The report was generated by ``{arguments.command}`` at {state}, "
         f"from the databases below ({run}).")
@@ -178,6 +244,8 @@ def write_report(results, arguments):
             f"Total of {level}: {int(cells):,} hold cells, {area} um2, {share} of cell area,"
             f" budget {budget}, {verdict}.",
         ]
+        text += port_buffer_lines(level, result["table"])
+        text += reference_lines(level, result["table"])
         if result["unclassified"]:
             text += ["", "The unclassified cells, with the classes found at the ends of their paths, are:", ""]
             text += [f"* {item}" for item in result["unclassified"][:20]]
