@@ -374,3 +374,12 @@ reads fit delays ...01000..., SYMBOL_ERRORS reads ...00100...``).
 The bench cannot see a counter wrap at 2^32, and the sum at one edge is
 seen only with the streams stopped and through the shared delay, because
 the top node holds one request at a time.
+
+A trial of the release 1.1 testbench at a core period of 800 ps, outside
+the numbered runs, failed two runs. core_reset stopped with ``traffic
+resumed before the register checks after the core reset ended`` and
+registers stopped on its watchdog. The patch's ring accesses take 5 ns
+each, while both runs count their limits in core periods, so a shorter
+core period leaves the accesses too little time. At the product's period
+of 941 ps both runs pass (run 62). This stands as a weakness of the
+testbench, which is locked for release 1.2 and was not changed.
