@@ -272,14 +272,15 @@ signoff: gds-lane abstract-lane gds-rx eco-gds
 	$(SIGNOFF) run signoff/fec_rx_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts shift-lane-final shift-rx handoff handoff-timing \
 	  handoff-timing-compare || status=1; \
-	$(MAKE) --no-print-directory eco-scripts shift-eco || status=1; \
+	$(MAKE) --no-print-directory eco-scripts shift-eco handoff-timing-eco handoff-timing-compare-eco \
+	  || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: model-check function-lane function-rx equiv-lane shift-lane shift-lane-final shift-rx ci
+.PHONY: model-check function-lane function-rx equiv-lane shift-lane shift-lane-final shift-rx ci ci-checks
 
 # Reference model self-test, and the committed cases against a fresh run
 model-check:

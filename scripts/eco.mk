@@ -52,6 +52,9 @@ $(ECO)/synth.v: $(call stamp,$(ECO_RTL) tools/synth.tcl $(RX_SDC))
 
 # The logic patch: what the new netlist adds or changes, built into the
 # routed 1.0 netlist, as commands for the router
+# The 1.0 final netlist is written with the final database
+$(RX)/final.v: $(RX)/final.odb ;
+
 $(ECO)/patch.tcl: $(call stamp,scripts/eco_patch.py $(ECO)/synth.v $(RX)/final.v)
 	mkdir -p $(ECO)/reports $(ECO)/logs
 	$(PYTHON) scripts/eco_patch.py --layout $(RX)/final.v --new $(ECO)/synth.v \
@@ -192,6 +195,23 @@ $(ECO_HANDOFF)/fec_rx.gds: $(ECO)/final.gds
 
 $(addprefix $(ECO_HANDOFF)/fec_rx.,lef $(handoff_libs)): $(ECO_HANDOFF)/%: $(ECO)/%
 	@mkdir -p $(@D) && cp $< $@
+
+# The ECO's views timed alone, as those of the other levels are, beside
+# the lane's hand-off views
+.PHONY: handoff-timing-eco handoff-timing-compare-eco
+ECO_ARC_PAIRS := $(foreach corner,$(HANDOFF_CORNERS), \
+  $(ECO_HANDOFF)/fec_rx.$(corner).lib=$(ECO_HANDOFF)/fec_rx.shift.$(corner).lib)
+
+handoff-timing-eco: handoff-eco handoff-lane
+	@rm -rf $(HANDOFF_TIMING)/fec_rx_eco
+	@ln -sfn ../../handoff/fec_lane $(ECO_VIEW_ROOT)/handoff/fec_lane
+	@$(call own_check,$(call handoff_timing,fec_rx,HANDOFF_DIR=$(ECO_VIEW_ROOT)/handoff \
+	  HANDOFF_REPORTS=$(HANDOFF_TIMING)/fec_rx_eco),$(HANDOFF_TIMING)/fec_rx_eco.log)
+	@$(call own_check,$(PYTHON) scripts/liberty_arcs.py $(ECO_ARC_PAIRS),$(HANDOFF_TIMING)/liberty_arcs.eco.log)
+
+handoff-timing-compare-eco:
+	@$(call own_check,$(PYTHON) scripts/handoff_compare.py --level fec_rx \
+	  --sessions $(HANDOFF_TIMING)/fec_rx_eco --signoff $(SIGNOFF_RUNS)/fec_rx_eco,$(HANDOFF_TIMING)/compare.fec_rx_eco.log)
 
 # The ECO's picture, its cells drawn apart from those of 1.0
 .PHONY: image-eco
