@@ -312,8 +312,12 @@ shift-rx: $(RX)/final.def
 # The testbench with mutants, the flow through placement of both levels
 # with their floorplan checks and failing cases, equivalence, the early
 # sign-off of both levels, and the model and testbench of release 1.1's
-# patched sources
-ci: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
+# patched sources. The three function checks take most of the time and
+# share no files, so the checks run three at a time.
+CI_JOBS ?= 3
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+ci-checks: model-check function-rx function-lane check-floorplan-lane check-floorplan-bad \
     equiv-lane shift-lane four-state early-lane early-rx-netlist check-floorplan-rx check-floorplan-rx-bad \
     model-check-eco function-eco
 
