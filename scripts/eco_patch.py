@@ -893,6 +893,8 @@ class Patch:
         self.registers    = []
         self.clock_groups = None
         self.table        = self.signatures()
+        self.supports     = {}
+        self.on_new       = self.follows_new_registers()
 
     # ------------------------------------------------------------------
     # Layout signatures
@@ -913,6 +915,75 @@ class Patch:
             if held is None or rank < held[0]:
                 table[value] = (rank, net)
         return {value: held[1] for value, held in table.items()}
+
+    # Nets of the new netlist that a register absent from the layout feeds.
+    # No layout net can carry them, however alike their signatures: a carry
+    # into a high counter bit is set by too few patterns to tell it apart.
+    def follows_new_registers(self):
+        sim, found, done = self.new_sim, set(), set()
+        for root in list(sim.source):
+            stack = [root]
+            while stack:
+                net = stack[-1]
+                if net in done:
+                    stack.pop()
+                    continue
+                kind, name, right = sim.source.get(net, ("undriven", None, net))
+                if kind == "seq":
+                    if name not in self.layout_sim.sequential:
+                        found.add(net)
+                    inputs = []
+                elif kind == "assign":
+                    inputs = [right]
+                elif kind in ("logic", "buffer"):
+                    cell = self.new.cells[name]
+                    master = self.library.get(cell.master)
+                    inputs = [cell.pins[p] for p in master.inputs if p in cell.pins]
+                else:
+                    inputs = []
+                pending = [n for n in inputs if n not in done]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                if any(n in found for n in inputs):
+                    found.add(net)
+                done.add(net)
+                stack.pop()
+        return found
+
+    # Registers, ports and macro pins that a net depends on. Equal
+    # signatures from nets of different support mean that a term set by
+    # too few patterns went unseen: a net that also reads the uncorrectable
+    # counter's carry matched one that does not.
+    def support(self, sim, root):
+        memo = self.supports.setdefault(id(sim), {})
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            kind, name, right = sim.source.get(net, ("undriven", None, net))
+            if kind == "seq":
+                memo[net] = frozenset([("seq", name)])
+            elif kind in ("port", "box", "undriven"):
+                memo[net] = frozenset([(kind, name, right)])
+            elif kind == "const":
+                memo[net] = frozenset()
+            else:
+                if kind == "assign":
+                    inputs = [right]
+                else:
+                    cell = sim.netlist.cells[name]
+                    master = self.library.get(cell.master)
+                    inputs = [cell.pins[p] for p in master.inputs if p in cell.pins]
+                pending = [n for n in inputs if n not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                memo[net] = frozenset().union(*(memo[n] for n in inputs))
+            stack.pop()
+        return memo[root]
 
     # ------------------------------------------------------------------
     # Layout edits
@@ -1001,9 +1072,9 @@ class Patch:
             found = self.sequential_pin(name, pin)
             if found:
                 return found
-        if sim.exercised(net):
+        if sim.exercised(net) and net not in self.on_new:
             found = self.table.get(sim.values[net])
-            if found:
+            if found and self.support(self.layout_sim, found) == self.support(sim, net):
                 return found
         if kind == "seq":
             raise EcoError(f"no layout net carries {name}/{pin}")
