@@ -152,13 +152,35 @@ proc flop_centre {flops} {
   return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
 
+# A leaf behind a clock gate is left out, since the new flops are not
+# gated, and its clock still traces to core_clk through the gate
+proc gated_clock {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set core_leaves {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_insts [$inst getName]] || ![string match clkbuf_leaf_* [$inst getName]]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
-  if {[lindex [clock_source $output] 0] eq "core_clk" && [lindex [clock_source $output] 1] == 0} {
+  if {[lindex [clock_source $output] 0] eq "core_clk" && [lindex [clock_source $output] 1] == 0
+      && ![gated_clock $output]} {
     lappend core_leaves $inst
   }
 }
