@@ -34,6 +34,7 @@ expect_failure = mkdir -p $(dir $(3)) && \
 
 .PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx hold-report vt-mix four-state
 .PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
+.PHONY: power-report
 .PHONY: scan-hops flat-timing-hop-bad sram-half-cycle sram-half-cycle-bad bad-top-spef
 
 signoff-scripts: flat-timing scan-hops sram-half-cycle clock-tree hold-buffers vt-mix four-state
@@ -145,6 +146,20 @@ hold-buffers-bad:
 	sed -E 's/^(\s*- hold[0-9]+ )(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_/\1BUFx24_ASAP7_75t_/' $(LANE_DEF) > $(BAD)/fec_lane.hold.def
 	@! cmp -s $(LANE_DEF) $(BAD)/fec_lane.hold.def || { echo "no hold buffer in $(LANE_DEF)"; exit 1; }
 	@$(call expect_failure,hold_buffers,$(call hold_buffers,fec_lane,$(BAD)/fec_lane.hold.def),$(BAD)/hold_buffers.log)
+
+# Power of the three sign-off configurations and of their hold cells, read
+# from the runs. Each DEF must be the layout that its run signed off.
+POWER_REPORT ?= runs/power.rst
+ECO_DEF      ?= $(ECO)/final.def
+LANE_RUN     ?= $(SIGNOFF_RUNS)/fec_lane
+RX_RUN       ?= $(SIGNOFF_RUNS)/fec_rx
+ECO_RUN      ?= $(SIGNOFF_RUNS)/fec_rx_eco
+
+power-report:
+	@$(PYTHON) scripts/power_report.py --output $(POWER_REPORT) \
+	  --run fec_lane=$(LANE_RUN) --def fec_lane=$(LANE_DEF) \
+	  --run fec_rx=$(RX_RUN) --def fec_rx=$(RX_DEF) \
+	  --run fec_rx_eco=$(ECO_RUN) --def fec_rx_eco=$(ECO_DEF)
 
 vt-mix:
 	@$(call own_check,$(PYTHON) scripts/vt_mix.py fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF),$(CHECKS)/vt_mix.log)
