@@ -34,12 +34,12 @@ expect_failure = mkdir -p $(dir $(3)) && \
 
 .PHONY: signoff-scripts flat-timing clock-tree hold-buffers hold-buffers-lane hold-buffers-rx hold-report vt-mix four-state
 .PHONY: signoff-scripts-bad bad-lane-spef flat-timing-bad clock-tree-bad hold-buffers-bad vt-mix-bad four-state-bad
-.PHONY: power-report
+.PHONY: power-report power-report-bad
 .PHONY: scan-hops flat-timing-hop-bad sram-half-cycle sram-half-cycle-bad bad-top-spef
 
 signoff-scripts: flat-timing scan-hops sram-half-cycle clock-tree hold-buffers vt-mix four-state
 signoff-scripts-bad: flat-timing-bad flat-timing-hop-bad sram-half-cycle-bad clock-tree-bad hold-buffers-bad \
-  vt-mix-bad four-state-bad handoff-timing-bad
+  power-report-bad vt-mix-bad four-state-bad handoff-timing-bad
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock trees through the hierarchy
@@ -160,6 +160,21 @@ power-report:
 	  --run fec_lane=$(LANE_RUN) --def fec_lane=$(LANE_DEF) \
 	  --run fec_rx=$(RX_RUN) --def fec_rx=$(RX_DEF) \
 	  --run fec_rx_eco=$(ECO_RUN) --def fec_rx_eco=$(ECO_DEF)
+
+# The lane's run with its per-instance figures cut off before the last
+# hold buffer
+POWER_BAD := $(BAD)/power_run
+
+power-report-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power
+	cp $(LANE_RUN)/report.json $(POWER_BAD)/
+	@last=$$(awk -F'\t' '$$1 ~ /^hold[0-9]+$$/ { line = NR } END { print line }' $(LANE_RUN)/power/instances.tsv); \
+	  [ -n "$$last" ] || { echo "no hold buffer in $(LANE_RUN)/power/instances.tsv"; exit 1; }; \
+	  head -n $$((last - 1)) $(LANE_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@$(call expect_failure,power_report,$(PYTHON) scripts/power_report.py --output $(BAD)/power.rst \
+	  --run fec_lane=$(POWER_BAD) --def fec_lane=$(LANE_DEF),$(BAD)/power_report.log)
+	@grep -q "no per-instance figure" $(BAD)/power_report.log \
+	  || { echo "power_report failed, but not on the missing figures"; exit 1; }
 
 vt-mix:
 	@$(call own_check,$(PYTHON) scripts/vt_mix.py fec_lane=$(LANE_DEF) fec_rx=$(RX_DEF),$(CHECKS)/vt_mix.log)
