@@ -200,10 +200,11 @@ def macro_additions(report, power, instances):
 
 
 # ----------------------------------------------------------------------------
-# Hold cells of the layout
+# Instances and hold cells of the layout
 # ----------------------------------------------------------------------------
 
-def hold_cells(path):
+def read_layout(path):
+    names = set()
     cells = {}
     declared = None
     seen = 0
@@ -224,6 +225,7 @@ def hold_cells(path):
                     seen += 1
                     # Sign-off names instances without DEF escapes
                     name = fields[1].replace("\\", "")
+                    names.add(name)
                     if REPAIR_PATTERN.match(name) or DELAY_PATTERN.match(fields[2]):
                         cells[name] = fields[2]
     except OSError as error:
@@ -232,12 +234,16 @@ def hold_cells(path):
         raise ReportError(f"{path} has no COMPONENTS section")
     if str(seen) != declared:
         raise ReportError(f"{path} lists {seen} components of the {declared} it declares")
-    return cells
+    return names, cells
 
 
 # ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
+
+def some(names):
+    return ", ".join(names[:5]) + (", ..." if len(names) > 5 else "") if names else "none"
+
 
 def agrees(value, reference):
     return abs(value - reference) <= TOLERANCE * abs(reference)
@@ -258,12 +264,21 @@ def measure(level, folder, layout):
         raise ReportError(f"{layout} is not among the inputs of {report_path}, so it is not the layout of that run")
 
     instances_path, instances = read_instances(folder)
-    cells = hold_cells(layout)
+    names, cells = read_layout(layout)
     unknown = sorted(name for name in cells if name not in instances)
     if unknown:
-        shown = ", ".join(unknown[:5]) + (", ..." if len(unknown) > 5 else "")
         raise ReportError(f"{len(unknown)} hold cells of {layout} have no per-instance figure in {instances_path} "
-                          f"({shown})")
+                          f"({some(unknown)})")
+
+    # An ECO run also reads the layout it started from, so the inputs alone
+    # can't tell the two DEFs apart. The instances must be those of the run.
+    if names != instances.keys():
+        only_layout = sorted(names - instances.keys())
+        only_figures = sorted(instances.keys() - names)
+        raise ReportError(f"{layout} and {instances_path} name different instances ({len(only_layout)} only in "
+                          f"the DEF, such as {some(only_layout)}, and {len(only_figures)} only in the figures, "
+                          f"such as {some(only_figures)})")
+
     hold = {kind: 1e3 * sum(instances[name][kind] for name in cells) for kind in (*KINDS, "total")}
 
     # Parts against the total
