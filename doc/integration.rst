@@ -799,3 +799,38 @@ budgets of section 5 count, came 1.5 ps later at SS (250.1 ps against
 248.6 ps) and 0.8 ps later at FF, and the ring clock's moved by 0.1 ps. The new flops reach
 the core tree through 11 leaf buffers of their own, each beside an
 existing leaf and driven from that leaf's parent net.
+
+12. Release 1.2
+===============
+
+Release 1.2 lays out the partition and the strip again from the same RTL,
+netlists and floorplans, with the scan hops ordered once more on the built
+clock tree and hold repaired to a margin of 5 ps at sign-off (Run record:
+release 1.2 hold margin). It then applies the release 1.1 ECO to the new
+strip by the same scripts. This section gives what differs for the chip.
+
+12.1 Outline, pins and supply
+-----------------------------
+
+Ports, pin shapes, pin order, die and core, the partition's outline and
+channels and the SRAM sites are those of release 1.0. The partition's LEF,
+floorplan and placement are byte for byte those of release 1.0, and the
+strip's floorplan too, because the flow changes begin at the clock tree.
+Sections 2, 3, 5 and 6 hold as written. The views of section 10 are new
+for all three levels, and a chip must take them as a set, since the strip's
+tree was balanced against the partition's new timing models.
+
+12.2 Scan chains
+----------------
+
+The chain count, the lengths, the clocks in order, the lockup latches and
+the inversion of every chain are those of sections 8 and 11.2. The chains
+are stitched by location after global placement, as before, and each run
+of a chain (its flops of one clock and edge) keeps its members and its
+first and last flop. The order inside each run now comes from the clock
+tree stage, where ``flow/scan/reorder.tcl`` sets it by clock leaf and
+arrival so that few hops capture on a clock that arrives later than their
+launch clock. A chip's test program must take the order of a run from the
+hand-off netlist of release 1.2, not from an earlier release. The strip's
+chains of release 1.2 begin and end on other flops than those of release
+1.0, because its placement followed the partition's new timing models.

@@ -674,6 +674,13 @@ measures it by the same causes.
    total                                                          8%        10%
    ============================================================== ========= =====
 
+Hold itself must be met by at least 5 ps at the fast corner in both modes
+at every level, flat across the hierarchy and at the ECO strip. Two
+extractions of one layout have differed by up to 1.6 ps, and a chip
+analysis extracts the block again. The margin is bought at its cause, the
+scan hops that capture on a later clock than they launch on, and not by
+repair alone (Run record: release 1.2 hold margin).
+
 The input line comes from the lane tree. At 150 ps of insertion against
 60 ps of minimum input delay, each of the 200 inputs needs roughly 100 ps of
 added delay, and 2.5% of a partition's 2,784 um2 of cells is room for about

@@ -83,6 +83,17 @@ that decided something follows the table in its own file.
    65  fec_rx            release  5a0753f   +130.2   0        +3.2     0        0     3,375        release.rst
    66  fec_rx_eco        release  5a0753f   +131.7   0        +5.0     0        0     3,506        release.rst
    67  all               checks   5a0753f   +64.8    0        +1.4     n/a      n/a   n/a          release.rst
+   68  fec_lane          cts      eb501e7   +68.7    0        +0.3     n/a      n/a   2,562        hold_margin.rst
+   69  fec_lane          cts      d01baff*  +78.4    0        +9.1     n/a      n/a   2,544        hold_margin.rst
+   70  fec_rx            cts      d01baff*  +116.5   0        +10.0    n/a      n/a   n/a          hold_margin.rst
+   71  fec_lane          final    c330f71   +83.1    0        +8.6     0        0     2,542        hold_margin.rst
+   72  fec_rx            final    c330f71   +146.9   0        +9.9     0        0     3,482        hold_margin.rst
+   73  fec_rx_eco        final    e23fea2   +97.7    0        +8.8     0        0     n/a          hold_margin.rst
+   74  fec_lane          sign-off e23fea2*  +83.4    0        +7.8     0        0     2,526        hold_margin.rst
+   75  fec_rx            sign-off e23fea2*  +155.5   0        +9.1     0        0     3,394        hold_margin.rst
+   76  fec_rx_eco        sign-off e23fea2*  +110.1   0        +7.4     0        0     3,511        hold_margin.rst
+   77  all               checks   e23fea2*  +116.7   0        +7.8     n/a      n/a   n/a          hold_margin.rst
+   78  fec_rx_eco        equiv    3acdef8   n/a      n/a      n/a      n/a      n/a   n/a          hold_margin.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis

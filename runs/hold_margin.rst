@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. hold_margin.rst    Release 1.2 hold margin from scan order
+.. ===========================================================================
+
+================================================
+Run record: release 1.2 hold margin (runs 68 to 81)
+================================================
+
+Releases 1.0 and 1.1 met hold everywhere, but by little at FF: +1.4 ps in
+the partition, on a scan input of the elastic buffer, +3.2 ps at the strip
+and +5.0 ps at the ECO strip. Two extractions of one layout have differed
+by up to 1.6 ps (run 44), so a chip analysis with its own extraction could
+see a violation. Release 1.2 keeps the RTL, the outline, the pins and their
+order, the partition outline and channels, the SRAM sites and the chain
+count, and raises hold to at least +5 ps at sign-off at every level, flat
+and at the ECO strip.
+
+1. Cause
+========
+
+The chains are stitched by location after global placement, before the
+clock tree exists. On the partition's tree before repair (run 68), 1,815 of
+its 3,742 scan inputs held by less than 5 ps at FF and 526 by less than
+zero. Every one of the 1,249 hops between two flops of one clock leaf held
+by 5 ps or more, and 1,804 of the 2,457 hops between leaves did not. A hop
+between leaves loses hold twice: its capture clock may arrive later than
+its launch clock, and the 5% derates act on the part of the tree that the
+two clocks do not share, which on this tree is most of it where the leaves
+hang from different clock gates. The worst scan inputs before repair, at
+-35.5 ps, were the first flops of chains, fed from ``scan_in``.
+
+2. Scan order on the tree
+=========================
+
+``flow/scan/reorder.tcl`` runs in the clock tree stage of both levels,
+after the tree is built and before any repair. It traces every chain from
+its ``scan_in`` port and cuts it into runs, the flops of one clock and edge
+between lockup latches. Each run keeps its members, its first flop and its
+last flop, so the chain count, the lengths, the domain and edge order, the
+lockup latches, the scan ports and the stitch's rule about synchronizer
+first stages stay as they were. Only the order inside a run changes. It
+starts with the first flop's clock leaf, then goes to the leaf whose hop
+loses least, by an estimate from the early arrivals at FF with the late
+derate on the capture side and the common tree credited, taking the
+nearest among leaves within 2 ps of the least. It ends with the last flop's
+leaf. Within a leaf the nearest flop comes next. The scan report of
+the stitch (``scan_chains.rpt``) stays valid, because the ends of every
+chain are unchanged, and ``reports/scan_reorder.rpt`` gives each run's
+hops between leaves, estimated losses and length before and after.
+
+Three orders were tried on the partition's tree in run 69, from the same
+placement.
+
+.. table:: scan orders on the partition's tree, before and after repair at the tree (run 69)
+
+   ================================ ====== ====== ====== ====== ======== ===========
+   order                            hops   below  below  chain  hold     below 5 ps
+                                    across 0 ps   5 ps   length cells,   after
+                                    leaves                      aim 0    repair
+   ================================ ====== ====== ====== ====== ======== ===========
+   stitched, by location (run 68)   2,457  526    1,815  5.6 mm 1,198    268
+   falling arrival, flop by flop    n/a    191    1,596  9.6 mm n/a      1,316
+   leaves in steps of arrival       611    53     341    12.3 mm 652     n/a
+   leaves by least loss (kept)      611    32     152    15.2 mm 611     105
+   ================================ ====== ====== ====== ====== ======== ===========
+
+Ordering flop by flop on arrival alone broke up the leaves and gained
+little. The kept order doubles and a half the chains' length, to 15.2 mm
+of 2-pin nets in a partition, and the wire length of the routed partition
+grew from 107.0 to 120.6 mm.
+
+At the strip (run 70, on the placement of release 1.0), the order took the
+scan inputs below 5 ps before repair from 92 to 22, and the estimated hops
+between leaves from 2,254 to 731.
+
+3. Repair aims
+==============
+
+Each level's aim for the repair on extracted wires is derived from the
+loss that release 1.0 and 1.1 measured between that repair and sign-off,
+plus the 1.6 ps between two extractions. At the tree the partition then
+took 718, 748 and 782 hold cells for aims of 5, 7 and 9 ps, against 1,198
+for an aim of zero on the stitched order, so the tree and the global routes
+aim high too and leave little for the extracted wires.
+
+.. table:: hold aims by stage, ps
+
+   ============ ==== ============ ========= ===================================================
+   level        tree global route extracted basis
+   ============ ==== ============ ========= ===================================================
+   fec_lane     9    5            8         2 ps aim signed off at +1.4 ps in release 1.0
+   fec_rx       10   6            10        6 ps aim signed off at +3.2 ps, one hop lost 4.9 ps
+                                            to the final stage's full reroute
+   fec_rx_eco   n/a  n/a          8         6 ps aim signed off at +5.0 ps in release 1.1
+   ============ ==== ============ ========= ===================================================
+
+The strip's final stage repairs before it routes every net again, so its
+aim covers the reroute. The flow's own estimate of the MAC ports' hold lies
+about 17 ps under sign-off's (+8.1 ps against +25.3 ps on the layout of
+release 1.0, +10.7 ps against +29.1 ps on the new one), so an aim of 10 ps
+at the strip also buffers some MAC paths that sign-off would have passed.
+Those cells are the 330 of the report's output line.
+
+4. The release 1.1 ECO on the new strip
+=======================================
+
+``make signoff`` builds the new partition and strip and applies the
+release 1.1 ECO to the strip by the same scripts, with nothing in eco/
+changed. Before the ECO's layout ran, the patch report of the new strip
+gave 758 cells added and 218 removed, and the bounds were set from it as
+release 1.1 set them: the patch, the 11 clock leaves and 530 cells of
+repair. The frozen table was generated again.
+
+The first ECO layout (run 73) passed every sign-off check but two (run
+76). The proof against the RTL failed 16 lane-counter bits::
+
+   fail registers: 16 of 5044 registers' next states differ from the RTL:
+   u_ring_node.symbol_errors_lane0[24], u_ring_node.symbol_errors_lane0[28], ...
+
+The same failure stood on the ECO's first stage (run 78), so the patch
+itself was wrong, while random simulation of 65,536 patterns, the patch
+script's own verification, found no difference. The cone of
+``symbol_errors_lane0[3]`` in the patched netlist read the
+``uncorrectable`` counter, which the synthesized cone does not. The patch
+reuses a layout net wherever its simulated signature equals that of a net
+it needs, and a layout net that also holds a term set by the carry of the
+``uncorrectable`` counter had matched, because no pattern set the term.
+``scripts/eco_patch.py`` now reuses a net only where its support, the
+registers, ports and macro pins it depends on, equals the new net's. The
+patch then added 759 cells and removed 218, the bound on added cells
+became 1,300, and equivalence and the proof against the RTL passed (run
+78). Release 1.1's ECO, on the strip of release 1.0, had not met this
+case. The ECO's clock leaves also no longer take a leaf behind a clock gate
+as their neighbour, since such a leaf traces to ``core_clk`` as an ungated
+one does. On the new strip this changed no choice, and the edit stage's
+database came out the same.
