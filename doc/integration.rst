@@ -834,3 +834,60 @@ launch clock. A chip's test program must take the order of a run from the
 hand-off netlist of release 1.2, not from an earlier release. The strip's
 chains of release 1.2 begin and end on other flops than those of release
 1.0, because its placement followed the partition's new timing models.
+
+12.3 Hand-off views
+-------------------
+
+``make handoff`` writes the views of all three configurations again, with
+the file names of sections 10.1 and 11.3. ``make handoff-timing`` times
+the partition and the strip from their views alone, and ``make
+handoff-timing-eco`` the release 1.1 strip of release 1.2, each against
+its own sign-off run. In run 82 every object of the constraints matched,
+and the worst setup and hold of every mode and corner came within 0.7 ps
+of sign-off's, and the output figures within 1.0 ps. The worst figures of the ECO strip, which release 1.1 had
+not timed from its views, are given below.
+
+.. table:: worst slack of the ECO strip from its hand-off views beside sign-off, run 82 (ps)
+
+   ====== ================== ================== ================== ==================
+   mode   setup, SS          hold, FF           output setup, SS   output hold, FF
+          views / sign-off   views / sign-off   views / sign-off   views / sign-off
+   ====== ================== ================== ================== ==================
+   func   +145.0 / +145.0    +7.8 / +7.8        +209.3 / +208.3    +27.7 / +28.4
+   shift  +300.1 / +300.1    +7.8 / +7.8        +7,162.6 /         +27.7 / +28.4
+                                                +7,162.6
+   ====== ================== ================== ================== ==================
+
+12.4 Timing and clocks
+----------------------
+
+The worst slacks and clock figures of release 1.2, from its sign-off runs
+79 to 81 and the own checks of run 82, are given below beside the earlier
+release: release 1.0 (runs 34, 36 and 37) and, for the ECO strip, release
+1.1 (run 62). Hold is at FF in both modes.
+
+.. table:: figures of release 1.2 beside the earlier release
+
+   ==================================== ============= ============= ========
+   figure                               earlier       release 1.2   run
+   ==================================== ============= ============= ========
+   setup at SS, partition               +64.8 ps      +83.4 ps      79
+   hold at FF, partition                +1.4 ps       +7.8 ps       79
+   setup at SS, strip                   +130.2 ps     +155.5 ps     80
+   hold at FF, strip                    +3.2 ps       +9.1 ps       80
+   setup at SS, ECO strip               +131.7 ps     +145.0 ps     81
+   hold at FF, ECO strip                +5.0 ps       +7.8 ps       81
+   setup at SS, flat                    +64.8 ps      +116.7 ps     82
+   hold at FF, flat                     +1.4 ps       +7.8 ps       82
+   MAC port hold at FF, strip           +25.3 ps      +29.1 ps      80
+   lane clock insertion, skew           207.5, 20.1   208.3, 21.1   82
+                                        ps            ps
+   core clock insertion, skew           277.8, 27.4   274.3, 25.6   82
+                                        ps            ps
+   ==================================== ============= ============= ========
+
+The MAC outputs now hold by 29.1 ps beyond the MAC's 40 ps at FF, so the
+allowance of section 4 for the MAC's flops grows from 25.3 ps to 29.1 ps
+at the strip and 28.4 ps at the ECO strip. Port budgets count from the
+mean clock arrivals at the registers, which the hand-off constraints of
+release 1.2 carry, so a chip must take those constraints with the views.

@@ -2,9 +2,9 @@
 .. hold_margin.rst    Release 1.2 hold margin from scan order
 .. ===========================================================================
 
-================================================
-Run record: release 1.2 hold margin (runs 68 to 81)
-================================================
+=====================================
+Run record: release 1.2 hold margin
+=====================================
 
 Releases 1.0 and 1.1 met hold everywhere, but by little at FF: +1.4 ps in
 the partition, on a scan input of the elastic buffer, +3.2 ps at the strip
@@ -53,16 +53,16 @@ placement.
 
 .. table:: scan orders on the partition's tree, before and after repair at the tree (run 69)
 
-   ================================ ====== ====== ====== ====== ======== ===========
-   order                            hops   below  below  chain  hold     below 5 ps
-                                    across 0 ps   5 ps   length cells,   after
-                                    leaves                      aim 0    repair
-   ================================ ====== ====== ====== ====== ======== ===========
-   stitched, by location (run 68)   2,457  526    1,815  5.6 mm 1,198    268
-   falling arrival, flop by flop    n/a    191    1,596  9.6 mm n/a      1,316
+   ================================ ====== ====== ====== ======= ======= ==========
+   order                            hops   below  below  chain   hold    below 5 ps
+                                    across 0 ps   5 ps   length  cells,  after
+                                    leaves                       aim 0   repair
+   ================================ ====== ====== ====== ======= ======= ==========
+   stitched, by location (run 68)   2,457  526    1,815  5.6 mm  1,198   268
+   falling arrival, flop by flop    n/a    191    1,596  9.6 mm  n/a     1,316
    leaves in steps of arrival       611    53     341    12.3 mm 652     n/a
    leaves by least loss (kept)      611    32     152    15.2 mm 611     105
-   ================================ ====== ====== ====== ====== ======== ===========
+   ================================ ====== ====== ====== ======= ======= ==========
 
 Ordering flop by flop on arrival alone broke up the leaves and gained
 little. The kept order doubles and a half the chains' length, to 15.2 mm
@@ -134,3 +134,64 @@ case. The ECO's clock leaves also no longer take a leaf behind a clock gate
 as their neighbour, since such a leaf traces to ``core_clk`` as an ungated
 one does. On the new strip this changed no choice, and the edit stage's
 database came out the same.
+
+5. At the tree and routed
+=========================
+
+The figures below compare the flow of release 1.0, rebuilt at commit
+eb501e7 (runs 68 and 70's base), with that of release 1.2 (runs 69 to 72),
+at the end of the tree stage on placement estimates and at the end of the
+final stage on the router's extraction. Hold cells are counted by the
+hold-buffer report's causes on each stage's DEF. Skew is the router's
+``report_clock_skew`` figure of each clock, which counts clock-gate pins
+and the 30 ps setup uncertainty, so it compares trees and is not the
+registers' skew.
+
+.. table:: partition (fec_lane) at the tree and routed
+
+   ============================= ================= =================
+   figure                        release 1.0       release 1.2
+   ============================= ================= =================
+   tree: setup at SS             +68.7 ps          +78.4 ps
+   tree: hold at FF              +0.3 ps           +9.1 ps
+   tree: hold cells, input       583               583
+   tree: hold cells, shift       617               202
+   tree: hold cells, share       3.49%             2.56%
+   tree: scan inputs below 5 ps  1,190             0
+   tree: skew, core, lane, ring  146.6, 160.5,     146.3, 158.9,
+                                 37.4 ps           39.3 ps
+   routed: setup at SS           +56.3 ps          +83.1 ps
+   routed: hold at FF            +2.1 ps           +8.6 ps
+   routed: hold cells, input     583               583
+   routed: hold cells, shift     1,277             204
+   routed: hold cells, share     5.00%             2.56%
+   routed: scan inputs below 5   455               0
+   sign-off: setup, hold         +64.8, +1.4 ps    +83.4, +7.8 ps
+   ============================= ================= =================
+
+.. table:: strip (fec_rx) at the tree and routed
+
+   ============================= ================= =================
+   figure                        release 1.0       release 1.2
+   ============================= ================= =================
+   tree: setup at SS             +154.3 ps         +145.2 ps
+   tree: hold at FF              +0.3 ps           +10.0 ps
+   tree: hold cells, shift       155               220
+   tree: hold cells, MAC delay   1,606             1,606
+   tree: hold cells, share       5.31%             5.42%
+   tree: scan inputs below 5 ps  62                0
+   tree: skew, core, ring        184.8, 195.4 ps   185.9, 183.4 ps
+   routed: setup at SS           +125.4 ps         +146.9 ps
+   routed: hold at FF            +4.8 ps           +9.9 ps
+   routed: hold cells, shift     281               249
+   routed: hold cells, output    2                 330
+   routed: hold cells, share     5.59%             6.21%
+   routed: scan inputs below 5   1                 0
+   sign-off: setup, hold         +130.2, +3.2 ps   +155.5, +9.1 ps
+   ============================= ================= =================
+
+The partition's tree is the same in both, and the order alone took its
+scan inputs below 5 ps at the tree from 1,815 to 152 before repair. Its
+shift cells fell by five sixths. At the strip the order did less, because
+its chains had fewer hops between leaves that lose much (run 70), and the
+higher aim cost cells on the MAC paths (section 3).
