@@ -738,7 +738,7 @@ typical-only Liberty are estimates.
                                                                                              SS (43)
    lane clock insertion at SS                                                150 ps          155 ps (20)
    scan chain length, partition and top                                      at most 400     312 and 307 (3, 4)
-   hold buffers, partition and top                                           8% and 10%      5.00% and 5.59% (37)
+   hold buffers, partition and top                                           8% and 10%      2.56% and 6.21% (82)
    ========================================================================= =============== =================
 
 The partition outline is sized at 58% from the netlist after the scan swap,

@@ -94,6 +94,10 @@ that decided something follows the table in its own file.
    76  fec_rx_eco        sign-off e23fea2*  +110.1   0        +7.4     0        0     3,511        hold_margin.rst
    77  all               checks   e23fea2*  +116.7   0        +7.8     n/a      n/a   n/a          hold_margin.rst
    78  fec_rx_eco        equiv    3acdef8   n/a      n/a      n/a      n/a      n/a   n/a          hold_margin.rst
+   79  fec_lane          sign-off c73dde4   +83.4    0        +7.8     0        0     2,526        hold_margin.rst
+   80  fec_rx            sign-off c73dde4   +155.5   0        +9.1     0        0     3,394        hold_margin.rst
+   81  fec_rx_eco        sign-off d553b78   +145.0   0        +7.8     0        0     3,517        hold_margin.rst
+   82  all               checks   c73dde4   +116.7   0        +7.8     n/a      n/a   n/a          hold_margin.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -111,4 +115,9 @@ failed its design check). Runs 44 and 47 time the hand-off
 views from OpenSTA alone, and their WNS and hold are the worst of both
 levels. Runs 53 to 63 are release 1.1's ECO on the strip: flow runs of
 its stages (reported at their final stage), its sign-off runs, and the own
-checks on its database, whose WNS and hold are those of flat timing.
+checks on its database, whose WNS and hold are those of flat timing. Runs 68 to
+82 are release 1.2's: trials at the clock tree stage (68 to 70), flow runs
+of each level, the first sign-off runs in folders of their own and flat
+timing on them (74 to 77), the ECO's equivalence on its patch (78), and
+the sign-off runs that renewed the record with their own checks (79 to
+82).

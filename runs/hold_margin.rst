@@ -195,3 +195,71 @@ scan inputs below 5 ps at the tree from 1,815 to 152 before repair. Its
 shift cells fell by five sixths. At the strip the order did less, because
 its chains had fewer hops between leaves that lose much (run 70), and the
 higher aim cost cells on the MAC paths (section 3).
+
+6. Sign-off and own checks
+==========================
+
+A first sign-off of each configuration (runs 74 to 76) ran in folders of
+its own, so the strip's levels check could not find the partition's run
+and its power left out the partitions, and the record check failed on the
+new figures as it must. ``make signoff SIGNOFF_ARGS=--record`` then signed
+off all three in the build folder and renewed runs/signoff.csv (runs 79 to
+81, commit c73dde4 for the partition and strip, d553b78 for the ECO).
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fec_rx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   hold_slack_ns 0.007788 (at least 0.005)
+   cells_added 1076 (at most 1300)
+   cells_removed 218 (at most 218)
+
+The hold goal passed in all three. The ECO moved and resized no 1.0 cell
+of the new strip, and its frozen table found no other change. Its final
+stage routed the changed nets incrementally in both passes, so the full
+reroute, after which hold would have been repaired again, was not used.
+The own checks of the same layouts followed in run 82.
+
+.. code-block:: text
+
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.56% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 6.21% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+
+Run 82 was stopped before the own checks on the ECO database, so that the
+release run (section 7) had the machine, and those checks were left to
+it. The ECO's hand-off views were then timed alone in OpenSTA for the
+first time (``make handoff-timing-eco``, part of run 82), against run 81,
+and the comparison passed with the worst setup and hold equal to
+sign-off's. Flat timing put the worst hold at +7.8 ps, in the partition, as the
+partition's own run did, and setup at +116.7 ps at SS.
+
+.. table:: worst figures before and after, at sign-off (ps)
+
+   ================================ =========== =========== ===========
+   figure                           release 1.0 release 1.1 release 1.2
+   ================================ =========== =========== ===========
+   hold at FF, partition            +1.4        +1.4        +7.8
+   hold at FF, strip                +3.2        +3.2        +9.1
+   hold at FF, ECO strip            n/a         +5.0        +7.8
+   hold at FF, flat                 +1.4        +1.4        +7.8
+   MAC port hold at FF, strip       +25.3       +25.3       +29.1
+   MAC port hold at FF, ECO strip   n/a         n/a         +28.4
+   setup at SS, partition           +64.8       +64.8       +83.4
+   setup at SS, strip               +130.2      +130.2      +155.5
+   setup at SS, ECO strip           n/a         +131.7      +145.0
+   power, partition (mW)            8.10        8.10        8.16
+   power, strip (mW)                175.8       175.8       176.0
+   ================================ =========== =========== ===========
