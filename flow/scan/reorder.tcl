@@ -4,21 +4,20 @@
 
 # The chains are stitched by location after global placement, before the
 # clock tree exists, so a hop can capture on a clock that arrives later than
-# its launch clock and hold by less than the clock-to-output alone. Once the
-# tree is built, the flops between the first and the last of each run (the
-# flops of one chain in one domain and edge) are put in order of falling
-# early clock arrival at the fast corner, so that no hop inside a run
-# captures later than it launches by more than one arrival step. Within a
-# step the order goes to the nearest flop next. Each run keeps its members,
-# its first and its last flop, so the chain count and lengths, the domain
-# and edge order, the lockup latches, the scan ports and the synchronizer
-# rule of the stitch stay as they were.
+# its launch clock, and a hop between clock leaves loses to the derates on
+# the tree that its two clocks do not share. Once the tree is built, the
+# flops of each run (the flops of one chain in one domain and edge) are put
+# in order again: the first flop's leaf, then each time the leaf whose hop
+# loses least, and the last flop's leaf, with the nearest flop next inside
+# a leaf. Each run keeps its members, its first and its last flop, so the
+# chain count and lengths, the domain and edge order, the lockup latches,
+# the scan ports and the synchronizer rule of the stitch stay as they were.
 
 # Runs in a scope of its own, so the calling script's variables stay as they are
 apply {{} {
-  # Arrivals closer than this count as equal, and the order within them
-  # follows place. At zero skew a hop holds by about 13 ps at the fast
-  # corner, so a step of 2 ps costs little of it.
+  # Leaves whose hops lose within this of the least count as equal, and the
+  # nearest of them comes next. At zero skew a hop holds by about 13 ps at
+  # the fast corner, so a step of 2 ps costs little of it.
   set step_ps 2.0
   # A hop that loses more than this against one within a leaf is counted
   set threshold_ps 3.0
@@ -212,9 +211,8 @@ apply {{} {
     return $order
   }
 
-  # Order of a run: the first flop's leaf, then the other leaves in steps
-  # of falling early arrival (the nearest next within a step), and the last
-  # flop's leaf, ending on the last flop
+  # Order of a run: the first flop's leaf, then the other leaves by least
+  # loss, and the last flop's leaf, ending on the last flop
   proc reorder_run {run step} {
     set first [lindex $run 0]
     set last  [lindex $run end]
