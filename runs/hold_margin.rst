@@ -263,3 +263,34 @@ partition's own run did, and setup at +116.7 ps at SS.
    power, partition (mW)            8.10        8.10        8.16
    power, strip (mW)                175.8       175.8       176.0
    ================================ =========== =========== ===========
+
+8. Failed on the way and left open
+==================================
+
+* The first scan order, by each flop's arrival alone, broke up the clock
+  leaves and left 1,596 scan inputs below 5 ps (run 69). It was dropped.
+* The ECO's patch reused a layout net that matched by signature and was
+  not the same function (section 4). Random simulation, the patch's own
+  check, could not see it, and only the sign-off's proof did. The support
+  rule now guards the reuse, but a match of equal support and unequal
+  function in rare cases is still possible, and only the proof would show
+  it.
+* ``make`` took the ECO's copied sources for intermediate files and deleted
+  them, so that a second ``make`` call failed to stamp them, and the ECO's
+  patch had no rule for the strip's final netlist, so ``make eco-gds``
+  failed on an empty build folder. Both are mended here. The tag of
+  release 1.1 keeps both faults, and builds in one ``make signoff`` call as
+  its release run did.
+* The order's loss estimate takes the constraints' derates of 5% as a
+  fixed ratio. A change of derates in the constraints must be carried into
+  the script by hand.
+* The chains are two and a half times as long in wire, and the partition's
+  routed wire grew by 12.7%. Shift timing met with thousands of ps to spare
+  (flat chain hops at +4,944.6 ps of hold and the ``shift`` mode's setup),
+  and routing stayed clean.
+* The strip's aim buffered 330 MAC-path cells that sign-off did not need,
+  because the flow's estimate of MAC port hold lies about 17 ps under
+  sign-off's. The cause of that gap was not traced.
+* The skew figures at the tree are the router's report, which counts clock
+  gates, not the registers' skew. The registers' skew was measured only
+  after routing (run 82).
