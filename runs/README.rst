@@ -98,6 +98,10 @@ that decided something follows the table in its own file.
    80  fec_rx            sign-off c73dde4   +155.5   0        +9.1     0        0     3,394        hold_margin.rst
    81  fec_rx_eco        sign-off d553b78   +145.0   0        +7.8     0        0     3,517        hold_margin.rst
    82  all               checks   c73dde4   +116.7   0        +7.8     n/a      n/a   n/a          hold_margin.rst
+   83  fec_lane          release  9294feb   +83.4    0        +7.8     0        0     2,526        release.rst
+   84  fec_rx            release  9294feb   +155.5   0        +9.1     0        0     3,394        release.rst
+   85  fec_rx_eco        release  9294feb   +145.0   0        +7.8     0        0     3,517        release.rst
+   86  all               checks   9294feb   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -120,4 +124,4 @@ checks on its database, whose WNS and hold are those of flat timing. Runs 68 to
 of each level, the first sign-off runs in folders of their own and flat
 timing on them (74 to 77), the ECO's equivalence on its patch (78), and
 the sign-off runs that renewed the record with their own checks (79 to
-82).
+82), and the release run (83 to 86).

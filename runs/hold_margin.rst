@@ -65,8 +65,8 @@ placement.
    ================================ ====== ====== ====== ======= ======= ==========
 
 Ordering flop by flop on arrival alone broke up the leaves and gained
-little. The kept order doubles and a half the chains' length, to 15.2 mm
-of 2-pin nets in a partition, and the wire length of the routed partition
+little. The kept order makes the chains 2.7 times as long, 15.2 mm of
+2-pin nets in a partition, and the wire length of the routed partition
 grew from 107.0 to 120.6 mm.
 
 At the strip (run 70, on the placement of release 1.0), the order took the
@@ -264,6 +264,23 @@ partition's own run did, and setup at +116.7 ps at SS.
    power, strip (mW)                175.8       175.8       176.0
    ================================ =========== =========== ===========
 
+7. Release and CI
+=================
+
+Release 1.2 is commit 9294feb, tagged ``v1.2``. A fresh clone of it ran
+``make signoff SIGNOFF_ARGS=--release`` and passed all three with the
+release bars (runs 83 to 86, Run record: releases). Its final DEFs and
+databases are byte for byte those of runs 79 to 81.
+
+CI runs its checks three at a time since this release. On a clean clone of
+commit 1d02895 it passed in 1,306 s (21.8 minutes), while the release
+run's ECO sign-off and own checks ran beside it at eight threads. Release
+1.1's CI had taken 1,357 s, its checks one after another, on a quiet
+machine. A time on a quiet machine was not measured here, so the 20-minute
+aim is not shown to be met, and the overrun under load is listed. Its
+cause is the three function checks with mutants, which take most of the
+time and now run side by side.
+
 8. Failed on the way and left open
 ==================================
 
@@ -284,7 +301,7 @@ partition's own run did, and setup at +116.7 ps at SS.
 * The order's loss estimate takes the constraints' derates of 5% as a
   fixed ratio. A change of derates in the constraints must be carried into
   the script by hand.
-* The chains are two and a half times as long in wire, and the partition's
+* The partition's chains are 2.7 times as long in wire, and the partition's
   routed wire grew by 12.7%. Shift timing met with thousands of ps to spare
   (flat chain hops at +4,944.6 ps of hold and the ``shift`` mode's setup),
   and routing stayed clean.

@@ -6,7 +6,48 @@
 Run record: releases
 ====================
 
-1. Release 1.1 (runs 64 to 67)
+1. Release 1.2 (runs 83 to 86)
+==============================
+
+Release 1.2 is commit 9294feb, tagged ``v1.2``. It lays out the partition
+and the strip again with the scan hops ordered on the clock tree and hold
+repaired to a margin of 5 ps at sign-off, and applies the release 1.1 ECO
+to the new strip (Run record: release 1.2 hold margin). A fresh clone of
+that commit, with an empty ``build/`` and the locked limits beside it, ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+at the Makefile's pinned eight threads. That built the partition and the
+strip from synthesis to GDS and the ECO after them, signed off each with
+the release bars (run 83 for ``fec_lane``, run 84 for ``fec_rx``, run 85
+for the ECO strip), and ran the project's own checks, the shift of every
+chain, the hand-off views of all three and their timing alone (run 86).
+RELEASE_TIME_TEXT
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_rx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+OWN_CHECK_LINES
+
+The final DEFs and databases of all three configurations are the same
+files, byte for byte, as those of runs 79 to 81, so every figure of those
+runs and of run 82 holds for the release. The record check passed at all
+three against runs/signoff.csv as those runs renewed it, and the hold goal
+of 5 ps passed at each.
+
+The release carries the weaknesses that the README lists: the MAC delay
+cells over their planned share within budget, the strip's hold cells up
+from 5.59% to 6.21%, two control mutants of the partition that no port of
+the strip can show, the lane counters' wrap that no run reaches, the
+length of RESET answers after a reset that the interface datasheet leaves
+open, the locked testbench's two failures at an 800 ps core period, and
+CI_TEXT
+
+2. Release 1.1 (runs 64 to 67)
 ==============================
 
 Release 1.1 is commit 5a0753f, tagged ``v1.1``. It adds the four lane
@@ -83,7 +124,7 @@ that no run reaches, the length of RESET answers after a reset that the
 interface datasheet leaves open, release 1.1's hand-off views not timed
 alone, and CI over its 20-minute aim.
 
-2. Release 1.0.1 (runs 50 to 52)
+3. Release 1.0.1 (runs 50 to 52)
 ================================
 
 Release 1.0.1 is commit 43194a9, tagged ``v1.0.1``. It changes no RTL and
@@ -149,7 +190,7 @@ Runs 41 to 43 signed off the layouts of release 1.0 again, with the
 project's own checks, at the start of this release's work. Their figures
 equal those of runs 38 to 40, and the final DEFs were the same files.
 
-3. Release 1.0 (runs 38 to 40)
+4. Release 1.0 (runs 38 to 40)
 ==============================
 
 Release 1.0 is commit 3d4017c, tagged ``v1.0``. A fresh clone of that
