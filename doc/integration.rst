@@ -835,6 +835,24 @@ hand-off netlist of release 1.2, not from an earlier release. The strip's
 chains of release 1.2 begin and end on other flops than those of release
 1.0, because its placement followed the partition's new timing models.
 
+The chains of release 1.2 are listed below, from the stitch reports of
+the layouts of runs 79 to 81.
+
+.. table:: scan chains of release 1.2
+
+   ================ ============ ======= ======= ======== ==========================================
+   chains           level        flops   lockups inverted clocks, in order
+   ================ ============ ======= ======= ======== ==========================================
+   12k to 12k + 9   fec_lane     312     2       no       ``lanek_clk``, ``core_clk``, ``ring_clk``
+   12k + 10, 12k+11 fec_lane     311     2       yes      ``lanek_clk``, ``core_clk``, ``ring_clk``
+   48 to 61         fec_rx       307     1       yes      ``core_clk``, ``ring_clk``
+   62, 63           fec_rx       306     1       no       ``core_clk``, ``ring_clk``
+   48 to 61         fec_rx_eco   315     1       yes      ``core_clk``, ``ring_clk``
+   62, 63           fec_rx_eco   314     1       no       ``core_clk``, ``ring_clk``
+   ================ ============ ======= ======= ======== ==========================================
+
+The pins of each chain are those of section 8.
+
 12.3 Hand-off views
 -------------------
 
