@@ -24,14 +24,54 @@ strip from synthesis to GDS and the ECO after them, signed off each with
 the release bars (run 83 for ``fec_lane``, run 84 for ``fec_rx``, run 85
 for the ECO strip), and ran the project's own checks, the shift of every
 chain, the hand-off views of all three and their timing alone (run 86).
-RELEASE_TIME_TEXT
+The whole command took 183.8 minutes (11,027 s) and ended with status 0. The own checks of run 82 and a CI run shared the machine with its first half.
 
 .. code-block:: text
 
    SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS fec_rx_eco: 31 passed; not applicable: antenna, rebuilt, faults
-OWN_CHECK_LINES
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.56% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 6.21% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx/final.def
+   handoff: fec_rx 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_timing fec_lane: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 12 models
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.56% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 6.07% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 6 models
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
 
 The final DEFs and databases of all three configurations are the same
 files, byte for byte, as those of runs 79 to 81, so every figure of those
@@ -45,7 +85,7 @@ from 5.59% to 6.21%, two control mutants of the partition that no port of
 the strip can show, the lane counters' wrap that no run reaches, the
 length of RESET answers after a reset that the interface datasheet leaves
 open, the locked testbench's two failures at an 800 ps core period, and
-CI_TEXT
+CI's time beside the release run over its 20-minute aim.
 
 2. Release 1.1 (runs 64 to 67)
 ==============================
