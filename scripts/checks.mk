@@ -203,3 +203,26 @@ four-state-bad:
 	@! cmp -s rtl/fec_rx_stream.sv $(BAD)/fec_rx_stream.sv || { echo "no reset line removed from rtl/fec_rx_stream.sv"; exit 1; }
 	@$(call expect_failure,four_state,$(PYTHON) scripts/four_state/run_four_state.py $(BAD)/four_state \
 	  --replace rtl/fec_rx_stream.sv=$(BAD)/fec_rx_stream.sv,$(BAD)/four_state.log)
+
+# ----------------------------------------------------------------------------
+# MAC port hold, the flow's estimate against sign-off's
+# ----------------------------------------------------------------------------
+
+MAC_HOLD ?= $(CHECKS)/mac_hold
+mac_hold_session = BUILD_DIR=$(BUILD) MAC_SESSION=$(1) MAC_REPORT=$(MAC_HOLD)/$(2).rpt \
+  MAC_SIGNOFF_DIR=$(SIGNOFF_RUNS)/$(3) MAC_PORT="$$(awk '$$1 == "port" {print $$2}' $(MAC_HOLD)/final.rpt)"
+
+# The strip's final layout as the flow's final stage reads it, with the
+# constraints read after the parasitics, at fast alone, and the sign-off runs of the strip and the ECO strip on their own
+# extraction, all on the port that the final stage finds worst
+.PHONY: mac-hold-terms
+mac-hold-terms:
+	@rm -rf $(MAC_HOLD) && mkdir -p $(MAC_HOLD)
+	@$(call pnr_script,scripts/mac_hold_terms.tcl,$(MAC_HOLD),final,BUILD_DIR=$(BUILD) MAC_SESSION=final MAC_REPORT=$(MAC_HOLD)/final.rpt)
+	@$(call pnr_script,scripts/mac_hold_terms.tcl,$(MAC_HOLD),late_sdc,$(call mac_hold_session,late_sdc,late_sdc,fec_rx))
+	@$(call pnr_script,scripts/mac_hold_terms.tcl,$(MAC_HOLD),fast,$(call mac_hold_session,fast,fast,fec_rx))
+	@$(call own_check,$(call mac_hold_session,signoff,signoff,fec_rx) \
+	  $(OPENROAD) -exit -no_splash -threads 4 scripts/mac_hold_terms.tcl,$(MAC_HOLD)/signoff.log)
+	@$(call own_check,$(call mac_hold_session,signoff,signoff_eco,fec_rx_eco) \
+	  $(OPENROAD) -exit -no_splash -threads 4 scripts/mac_hold_terms.tcl,$(MAC_HOLD)/signoff_eco.log)
+	@grep -h "^MAC hold" $(MAC_HOLD)/final.log $(MAC_HOLD)/late_sdc.log $(MAC_HOLD)/fast.log
