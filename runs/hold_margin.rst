@@ -99,7 +99,8 @@ aim covers the reroute. The flow's own estimate of the MAC ports' hold lies
 about 17 ps under sign-off's (+8.1 ps against +25.3 ps on the layout of
 release 1.0, +10.7 ps against +29.1 ps on the new one), so an aim of 10 ps
 at the strip also buffers some MAC paths that sign-off would have passed.
-Those cells are the 330 of the report's output line.
+Those cells are the 330 of the report's output line. The Run record: MAC
+port hold estimate gives the cause (run 88).
 
 4. The release 1.1 ECO on the new strip
 =======================================
@@ -267,7 +268,7 @@ partition's own run did, and setup at +116.7 ps at SS.
 7. Release and CI
 =================
 
-Release 1.2 is commit 9294feb, tagged ``v1.2``. A fresh clone of it ran
+Release 1.2 is commit 9294feb. A fresh clone of it ran
 ``make signoff SIGNOFF_ARGS=--release`` and passed all three with the
 release bars (runs 83 to 86, Run record: releases). Its final DEFs and
 databases are byte for byte those of runs 79 to 81.
@@ -295,9 +296,9 @@ time and now run side by side.
 * ``make`` took the ECO's copied sources for intermediate files and deleted
   them, so that a second ``make`` call failed to stamp them, and the ECO's
   patch had no rule for the strip's final netlist, so ``make eco-gds``
-  failed on an empty build folder. Both are mended here. The tag of
-  release 1.1 keeps both faults, and builds in one ``make signoff`` call as
-  its release run did.
+  failed on an empty build folder. Both are mended here. Release 1.1's
+  commit 5a0753f keeps both faults, and builds in one ``make signoff`` call
+  as its release run did.
 * The order's loss estimate takes the constraints' derates of 5% as a
   fixed ratio. A change of derates in the constraints must be carried into
   the script by hand.
@@ -307,7 +308,9 @@ time and now run side by side.
   and routing stayed clean.
 * The strip's aim buffered 330 MAC-path cells that sign-off did not need,
   because the flow's estimate of MAC port hold lies about 17 ps under
-  sign-off's. The cause of that gap was not traced.
+  sign-off's. The cause was traced after the release: the router takes the
+  MAC budget's reference pin at its late arrival, and sign-off at its early
+  one (Run record: MAC port hold estimate, run 88).
 * The skew figures at the tree are the router's report, which counts clock
   gates, not the registers' skew. The registers' skew was measured only
   after routing (run 82).
