@@ -29,6 +29,11 @@ Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the
 data path alone, from the launching clock pin to the capturing data pin. A
 crossing row carries two exceptions, the bound and a hold false path.
 
+Since release 1.2 the scan order of the clock tree stage
+(``flow/scan/reorder.tcl``) estimates the hold loss of each chain hop with
+the 5% derate taken as a fixed ratio (1.05 / 0.95). A change of the derate
+in the constraints must be carried into that script by hand.
+
 2. Lane partition
 =================
 
@@ -312,7 +317,9 @@ data pins of registers of both clocks. Because the procedure takes D pins
 alone, those pins keep their hold checks in ``shift``. An earlier form that
 took every data pin but ``SI`` and ``SE`` also cut the hold of the 65
 ``ring_in`` ports into the partitions, and run 24 (fec_rx sign-off) failed
-its constrained check on them. Run 36 (fec_rx sign-off) passes it.
+its constrained check on them. Run 36 (fec_rx sign-off, release 1.0)
+passes it, and so do runs 80 and 81 (fec_rx and ECO strip sign-off,
+release 1.2).
 
 4. Flat timing
 ==============
@@ -372,11 +379,13 @@ clock. They are listed below with what holds each.
      - The requirement on the chip's clock that ``core_clk`` keep a high
        time of 45% to 55% of the period at the strip's pin (Migmatite-FEC
        receiver integration datasheet, section 4), which is the allowance
-       that RF2 and RS3 add. Run 43 (Run record: half-cycle paths of the
-       SRAMs) times every half-cycle path of the signed-off strip in both
-       modes at SS, TT and FF with the allowance shown apart. In ``func``
-       the least slack with the allowance counted is 146.2 ps of setup at
-       SS and 359.3 ps of hold at FF. The figures rest on the SRAM's
+       that RF2 and RS3 add. The own check of the half-cycle paths times
+       every half-cycle path of the signed-off strip in both modes at SS,
+       TT and FF with the allowance shown apart (Run record: half-cycle
+       paths of the SRAMs). In release 1.2 (run 82) the least slack with
+       the allowance counted is 155.5 ps of setup at SS and 361.9 ps of
+       hold at FF. On the layouts of release 1.0 (run 43) it was 146.2 ps
+       and 359.3 ps in ``func``. The figures rest on the SRAM's
        typical-only Liberty.
    * - RF6, RS8 for ``laneN_rst_n``, with RF8 and RS10
      - ``laneN_clk`` to the partition's ``lane_rst_n`` pin, whose model
@@ -384,18 +393,19 @@ clock. They are listed below with what holds each.
      - In ``func``, by the partition's crossings check, whose item
        ``reset/lane_rst_n`` finds all 5 crossings of ``lane_rst_n`` ending
        in the two-stage reset synchronizers of the lane and core sides. It
-       passed in run 20 (Run record: sign-off of both levels, section 4)
-       and in runs 23, 34 and 41 (fec_lane sign-off). The check is of
-       structure alone.
+       passed in run 20 (Run record: sign-off of both levels, section 4),
+       in runs 23, 34 and 41 (fec_lane sign-off) and in run 79 (fec_lane
+       sign-off, release 1.2). The check is of structure alone.
        Testbench run ``lane_reset`` asserts lane 2's reset in mid-traffic
        and checks the RESET answers, the cut codeword (``no codeword was
        read across the lane reset, so the cut was not checked``) and the
-       relock, and passed in runs 23, 34 and 45. None of these runs times
-       the release, which the synchronizers make safe. In ``shift``, by the
-       rule of the test program that every reset pin is held high while
-       shifting (Migmatite-FEC receiver integration datasheet, section 7).
-       The scan shift simulation of both levels holds the resets so and
-       shifted every chain in run 43.
+       relock, and passed in runs 23, 34, 45 and 79. None of these runs
+       times the release, which the synchronizers make safe. In ``shift``,
+       by the rule of the test program that every reset pin is held high
+       while shifting (Migmatite-FEC receiver integration datasheet,
+       section 7). The scan shift simulation of both levels holds the
+       resets so, and shifted every chain in run 43 on the layouts of
+       release 1.0 and in run 82 on those of release 1.2.
    * - RF7, RS9 with RF8 and RS10
      - ``ring_clk``, from ``port_id`` to the top ring node and the
        partitions' ``node_id`` pins
@@ -405,7 +415,8 @@ clock. They are listed below with what holds each.
        ``4B``, its complement, in run ``ring_reset``, and reads
        ``NODE_ID`` of every node in ``registers`` and, before and after
        the ring reset, in ``ring_reset``. Both passed in runs 45 and 46
-       (Run record: testbench, coverage and mutants, runs 45 and 46). No
+       (Run record: testbench, coverage and mutants, runs 45 and 46), and
+       again in the sign-off runs 79 and 80 of release 1.2. No
        run changes ``port_id`` while the strip operates, which the
        requirement forbids.
 

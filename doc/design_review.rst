@@ -12,10 +12,16 @@ Migmatite-FEC design review
 The plan of the receiver was reviewed twice before design work. Each finding
 below is a fault shown with a concrete failing case. The fixes are carried
 into the Migmatite-FEC receiver specification and the Migmatite-FEC receiver
-interface datasheet. The last column of each table gives the run of the run
-table that covers the row and its result. Run 34 is the whole sign-off run
-of ``fec_lane`` at commit 0a86b51, run 36 that of ``fec_rx`` at commit
-e9c7ca0, and run 37 holds the project's own checks of the same layouts.
+interface datasheet. The last column of each table gives the runs of the
+run table that cover the row and their result. For release 1.0, run 34 is
+the whole sign-off run of ``fec_lane`` at commit 0a86b51, run 36 that of
+``fec_rx`` at commit e9c7ca0, and run 37 holds the project's own checks of
+the same layouts. Release 1.2 changed no RTL and laid out both levels
+again. Its sign-off runs 79 (``fec_lane``) and 80 (``fec_rx``), both at
+commit c73dde4, ended SIGNOFF PASS with the bench runs among their
+checks, and its own checks in run 82 passed on the same layouts. Where a
+row's result is a layout figure, release 1.2's figure is given beside
+release 1.0's.
 
 2. First review
 ===============
@@ -71,7 +77,8 @@ The findings of the first review are listed below. All ten are fixed.
        its first word, so codewords leave back to back.
      - Bench run workload, whose ``FIGURE symbols_per_cycle`` must read 80.
        Bench run skew_fast, with the lanes 100 ppm fast and no overflow.
-     - Run 36: ``bench_symbols_per_cycle`` 80, goal met.
+     - Run 36: ``bench_symbols_per_cycle`` 80, goal met. Run 80 (release
+       1.2): 80.
    * - R4
      - high
      - Four partitions of 97 um with 4 um channels span the full 400 um and
@@ -83,8 +90,8 @@ The findings of the first review are listed below. All ten are fixed.
        ends of the top band, and the die grows at 5:1 to 420 x 84 um.
      - Floorplan check (``scripts/check_floorplan``) for pin sides,
        keep-outs and the strip. Sign-off of ``fec_rx``, electrical check.
-     - Floorplan check of the layout of run 36: passes. Run 36: electrical
-       check passes.
+     - Floorplan check of the layout of run 36: passes. Runs 36 and 80:
+       electrical check passes.
    * - R5
      - medium
      - The outline is sized from the first synthesis and the flops are
@@ -96,7 +103,8 @@ The findings of the first review are listed below. All ten are fixed.
        redrawn around it.
      - Floorplan check (``scripts/check_floorplan``), placed utilization of
        each partition after scan insertion and after routing.
-     - Run 34: 65.1% routed, from 57.5% sized after the scan swap.
+     - Run 34 (release 1.0): 65.1% routed, from 57.5% sized after the scan
+       swap. Run 79 (release 1.2): 63.2% routed.
    * - R6
      - medium
      - The MAC needs 40 ps of hold and the uncertainty adds 10 ps. At FF an
@@ -107,8 +115,11 @@ The findings of the first review are listed below. All ten are fixed.
        each MAC output is a delay cell, so one cell serves both purposes.
      - Sign-off of ``fec_rx``, hold at FF and TT on ``mac_*``. Hold-buffer
        report by cause.
-     - Run 36: hold met at FF and TT in both modes. Hold-buffer report: MAC
-       delay cells 4.86% of the strip against 3% planned, total 5.59% of 10%.
+     - Run 36 (release 1.0): hold met at FF and TT in both modes. Its
+       hold-buffer report: MAC delay cells 4.86% of the strip against 3%
+       planned, total 5.59% of 10%. Run 80 (release 1.2): hold met at every
+       corner in both modes, +29.1 ps at the MAC ports at FF. Run 82,
+       hold-buffer report: MAC delay cells 4.83%, total 6.21% of 10%.
    * - R7
      - medium
      - Scan on ASAP7 needs about 0.28 hold buffers a flop. For 2,750 flops in
@@ -117,9 +128,12 @@ The findings of the first review are listed below. All ten are fixed.
      - The shift line is 2.5% in each partition and 3% at the top.
      - Hold-buffer report by cause after the first routed pass. Scan shift
        simulation through every chain.
-     - Hold-buffer report: shift 3.01% in each partition (2.5% planned) and
-       0.67% at the strip (3%), totals 5.00% and 5.59%. Run 37: shift
-       simulation through all 64 chains passes.
+     - Release 1.0, layouts of runs 34 and 36: shift 3.01% in each
+       partition (2.5% planned) and 0.67% at the strip (3%), totals 5.00%
+       and 5.59%. Release 1.2, run 82: shift 0.48% and 0.59%, totals 2.56%
+       and 6.21%. Shift simulation passes through the strip's 16 chains in
+       run 37 and the partition's 12 in release 1.0's release run (run
+       40), and through both in run 82.
    * - R8
      - high
      - Lane 2 is reset alone with its write pointer at 6 (Gray 0101). The
@@ -149,8 +163,8 @@ The findings of the first review are listed below. All ten are fixed.
      - Bench run core_reset. Gate-level simulation from random and all-ones
        starts. Four-state simulation, in which no control output is unknown
        after reset.
-     - Run 36: bench core_reset and gate-level simulation pass. Run 37: four-
-       state simulation passes.
+     - Runs 36 and 80: bench core_reset and gate-level simulation pass. Runs
+       37 and 82: four-state simulation passes.
    * - R10
      - medium
      - Falling-edge read address copies swapped to the rising-edge ``SDFH``
@@ -165,8 +179,11 @@ The findings of the first review are listed below. All ten are fixed.
        timed for hold.
      - Scan shift simulation through every chain, with each chain's length
        checked. Sign-off, hold in ``shift``.
-     - Run 37: shift simulation through every chain and the hop check pass.
-       Runs 34 and 36: hold in ``shift`` met at every corner.
+     - Run 37: shift simulation through the strip's 16 chains and the hop
+       check pass, and release 1.0's release run (run 40) shifted the
+       partition's 12. Run 82: shift simulation through both levels' chains
+       and the hop check pass. Runs 34, 36, 79 and 80: hold in ``shift``
+       met at every corner.
 
 The first review also worked through the following and found them sound: the
 shuffle, the lane weights and Horner step for roots alpha^0 to alpha^3, the
@@ -248,4 +265,4 @@ The cases of the second review are listed below. All six are fixed.
        power of that partition's own sign-off run on the sustained
        workload, so the partitions' current is carried.
      - Sign-off of ``fec_rx``, static IR drop.
-     - Run 36: static drop 1.69% of the supply, within 2.0%.
+     - Runs 36 and 80: static drop 1.69% of the supply, within 2.0%.

@@ -19,11 +19,20 @@ ring.
 
 The ports and their behaviour are defined in the Migmatite-FEC receiver
 interface datasheet. This datasheet gives what the chip needs to place,
-clock, supply, reset and test the strip. Layout figures come from the
-partition signed off in run 34 (fec_lane sign-off), at commit 0a86b51, and
-the strip signed off in run 36 (fec_rx sign-off), at commit e9c7ca0, with
-the measures through both levels from run 37 (own checks) on the same
-layouts.
+clock, supply, reset and test the strip.
+
+The current release is 1.2. Its partition and strip were signed off in
+runs 79 and 80 at commit c73dde4, and its ECO strip in run 81 at commit
+d553b78, with the project's own checks on the same layouts in run 82. A
+clean checkout of commit 9294feb rebuilt all three byte for byte and
+passed sign-off again (runs 83 to 86). Where release 1.2's runs measured a
+figure, the sections below give it, in places beside release 1.0's for
+comparison. The few figures that release 1.2's runs did not measure are
+those of release 1.0 and say so (section 9). Release 1.0's partition was
+signed off in run 34 at commit 0a86b51 and its strip in run 36 at commit
+e9c7ca0, with the measures through both levels from the own checks of
+run 37 on the same layouts. Section 12 gives what release 1.2 changed for
+the chip.
 
 2. Outline and pins
 ===================
@@ -109,9 +118,9 @@ The ring pins of two abutted strips meet pin to pin. Each ``ring_out`` pin
 on the east edge has the same layer, shape and height as the ``ring_in``
 pin of the same bit on the west edge, and both touch the die edge, so the
 pairs below join at the seam and the 65 nets of a seam need no route of
-the chip. The heights are those of the final layout of run 36 (fec_rx
-sign-off), and the strip's floorplan check compares every pair (item
-``ring_seam``).
+the chip. The heights are those of the final layout, the same in release
+1.0 (run 36) and release 1.2 (run 80), and the strip's floorplan check
+compares every pair (item ``ring_seam``).
 
 .. table:: ring pin pairs at a seam
 
@@ -126,24 +135,25 @@ sign-off), and the strip's floorplan check compares every pair (item
 
 The strip budgets 2.5 ns of the 5 ns ring period on each side of a seam
 (section 5), so the ``ring_clk`` skew between two neighbours must fit in
-the slack that the two strips leave. In run 36 (fec_rx sign-off) the strip
-left the slack below in ``func``. The two sides of a seam add.
+the slack that the two strips leave. In release 1.2 (run 80, fec_rx
+sign-off) the strip left the slack below in ``func``. Each figure is that
+of the worst of the 65 ports. The two sides of a seam add.
 
-.. table:: ring port slack, run 36
+.. table:: ring port slack, release 1.2, run 80
 
    ================ ================ ============= ============
    ports            check            SS (ps)       FF (ps)
    ================ ================ ============= ============
-   ``ring_out_*``   setup            2,272.5       2,358.6
-   ``ring_in_*``    setup            1,921.8       2,148.7
-   ``ring_out_*``   hold             111.0         62.2
-   ``ring_in_*``    hold             98.0          46.3
+   ``ring_out_*``   setup            2,266.0       2,361.3
+   ``ring_in_*``    setup            1,930.2       2,142.6
+   ``ring_out_*``   hold             118.1         61.5
+   ``ring_in_*``    hold             91.6          51.4
    ================ ================ ============= ============
 
-Because the pins meet, a seam adds no wire of its own. The western strip's
-``ring_clk`` may therefore lag the eastern one's by up to 4.19 ns at SS,
-and the eastern strip's clock may lag the western one's by at most 108.5 ps
-at FF.
+Because the pins meet, a seam adds no wire of its own. The western
+strip's ``ring_clk`` may therefore lag the eastern one's by up to 4.19 ns
+at SS, and the eastern strip's clock may lag the western one's by at most
+112.8 ps at FF (108.5 ps on the slacks of release 1.0, run 36).
 
 A strip whose ring is in reset ignores ``ring_in`` and holds
 ``ring_out_valid`` low, which cuts the ring for every strip east of it.
@@ -177,70 +187,101 @@ period. The chip must deliver ``core_clk`` to the strip's pin with a high
 time of 45% to 55% of the period (423.5 to 517.5 ps in ``func``), at every
 corner, and the tester clock in ``shift`` likewise. The constraints allow
 exactly this much, 47 ps in ``func`` and 500 ps in ``shift``. With the
-allowance counted, the least half-cycle slack in ``func`` is 146.2 ps of
-setup at SS, on the paths from the write address into the falling-edge
-read-address registers, and every half-cycle path holds by more than
-359 ps at every corner (Run record: half-cycle paths of the SRAMs, run 43).
-A duty cycle outside the range spends that slack first.
+allowance counted, the least half-cycle slack of release 1.2 is 155.5 ps
+of setup at SS and 361.9 ps of hold at FF (run 82). On the layouts of
+release 1.0 it was 146.2 ps of setup in ``func`` at SS, on the paths from
+the write address into the falling-edge read-address registers, and every
+half-cycle path held by more than 359 ps at every corner (Run record:
+half-cycle paths of the SRAMs, run 43). A duty cycle outside the range
+spends that slack first.
 
-The mean arrival of each clock at the registers of each level is given
-below, with the spread from the earliest to the latest register. The
-partition's figures count from its own pins, and the top's from the
-strip's pins, with the partitions as their timing models.
+The mean arrival of each clock at the registers of each level in release
+1.2 is given below, with the spread from the earliest to the latest
+register. Each register counts midway between its early and late
+arrival. The partition's figures count from its own pins, and the top's
+from the strip's pins, with the partitions as their timing models. The
+figures are those of ``func``, and ``shift`` gave the same means. The
+hand-off constraints carry the means as reference pins (section 10.1).
 
-.. table:: clock arrival at the registers
+.. table:: clock arrival at the registers, release 1.2
 
    ================ ============ ============= ============= =============== ==================
    clock            level        mean, SS (ps) mean, FF (ps) spread, SS (ps) run
    ================ ============ ============= ============= =============== ==================
-   ``lane_clk``     ``fec_lane`` 155.1         90.6          150.7 to 161.2  34 (fec_lane
+   ``lane_clk``     ``fec_lane`` 155.4         90.9          150.7 to 161.5  79 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_lane`` 131.9         78.7          127.8 to 136.2  34 (fec_lane
+   ``core_clk``     ``fec_lane`` 131.8         78.7          128.5 to 136.2  79 (fec_lane
                                                                              sign-off)
-   ``ring_clk``     ``fec_lane`` 111.1         70.7          109.8 to 111.7  34 (fec_lane
+   ``ring_clk``     ``fec_lane`` 113.7         72.6          112.0 to 115.3  79 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_rx``   248.6         150.7         240.1 to 258.4  36 (fec_rx
+   ``core_clk``     ``fec_rx``   249.4         148.4         239.3 to 257.1  80 (fec_rx
                                                                              sign-off)
-   ``ring_clk``     ``fec_rx``   254.0         152.5         250.6 to 256.1  36 (fec_rx
+   ``ring_clk``     ``fec_rx``   257.1         160.4         256.0 to 258.4  80 (fec_rx
                                                                              sign-off)
    ================ ============ ============= ============= =============== ==================
 
 The insertion and skew through both levels at once, from each clock pin
-of the strip to every register of the top and of the four partitions, were
-measured in run 37 (own checks) on the netlists and extraction of runs 34
-and 36. The figures below are late arrivals at SS with the constraints'
-derate, so they stand above the means of the table before. Every lane
-clock gave the same figures.
+of the strip to every register of the top and of the four partitions, are
+given below. They are late arrivals at SS with the constraints' derate, so
+they stand above the means of the table before. The sinks, arrivals, means
+and skews are those of release 1.0, measured in run 37 (own checks) on the
+netlists and extraction of runs 34 and 36, where every lane clock gave the
+same figures. The column of release 1.2 gives the latest arrival and the
+skew that run 82 measured on the layouts of runs 79 and 80, where every
+lane and core clock met its targets.
 
-.. table:: clock insertion through both levels, SS, run 37
+.. table:: clock insertion through both levels, SS, release 1.0 (run 37) and release 1.2 (run 82)
 
-   ======================= ======= =============== ========= ========= ============= ============
-   clock                   sinks   arrival (ps)    mean (ps) skew (ps) target (ps)   verdict
-   ======================= ======= =============== ========= ========= ============= ============
-   ``laneN_clk``           3,029   187.4 to 207.5  200.9     20.1      350, skew 80  pass
-   ``core_clk``            6,998   250.5 to 277.8  265.9     27.4      600, skew 100 pass
-   ``core_clk`` at SRAMs   13      314.5 to 329.9  322.7     15.4      none          not judged
-   ``ring_clk``            898     236.1 to 275.4  264.1     39.3      none          reported
-   ======================= ======= =============== ========= ========= ============= ============
+   ======================= ======= =============== ========= ========= ============== ============= ============
+   clock                   sinks   arrival (ps)    mean (ps) skew (ps) release 1.2,   target (ps)   verdict
+                                                                       latest, skew
+                                                                       (ps)
+   ======================= ======= =============== ========= ========= ============== ============= ============
+   ``laneN_clk``           3,029   187.4 to 207.5  200.9     20.1      208.3, 21.1    350, skew 80  pass
+   ``core_clk``            6,998   250.5 to 277.8  265.9     27.4      274.3, 25.6    600, skew 100 pass
+   ``core_clk`` at SRAMs   13      314.5 to 329.9  322.7     15.4      325.3, 8.5     none          not judged
+   ``ring_clk``            898     236.1 to 275.4  264.1     39.3      286.5, 31.3    none          reported
+   ======================= ======= =============== ========= ========= ============== ============= ============
 
-The ``core_clk`` sinks are 4,758 of the top and 560 in each partition. The
-``ring_clk`` spread comes from the partitions, whose mean arrival runs from
-237.6 ps in ``u_lane0``, nearest the west pin, to 274.7 ps in ``u_lane2``.
+In both releases the ``core_clk`` sinks are 4,758 of the top and 560 in
+each partition. The ``ring_clk`` spread comes from the partitions, whose
+mean arrival runs from 257.2 ps in ``u_lane0``, nearest the west pin, to
+284.7 ps in ``u_lane1`` in release 1.2, and ran from 237.6 ps in
+``u_lane0`` to 274.7 ps in ``u_lane2`` in release 1.0.
 
-Flat timing of both levels together in run 37 met setup and hold in
-``func`` and ``shift`` at SS, TT and FF. Its worst ``func`` slacks were
-64.8 ps of setup at SS and 1.4 ps of hold at FF, both inside a partition.
+Flat timing of both levels together met setup and hold in ``func`` and
+``shift`` at SS, TT and FF in both releases. In release 1.2 (run 82) its
+worst slacks were 116.7 ps of setup at SS and 7.8 ps of hold at FF, the
+hold inside a partition. In release 1.0 (run 37) its worst ``func`` slacks
+were 64.8 ps of setup at SS and 1.4 ps of hold at FF, both inside a
+partition.
 
 The MAC and SerDes ports leave the margins that follow, which are all that
-the chip's tree and routes may take. The MAC outputs hold by 25.3 ps beyond
-the MAC's 40 ps at FF, so the MAC's flops may be clocked at most 25.3 ps
-(plus the least wire delay) later than the strip's mean core arrival,
-which is 150.7 ps after the pin at FF. They may be clocked at most
-244.9 ps earlier than that arrival at SS, where it is 248.6 ps. The SerDes
-inputs keep 425.2 ps of setup and 17.0 ps of hold slack at SS (24.5 ps at
-FF) inside the window of 60 to 380 ps, which bounds the mismatch that the
-chip may add between ``laneN_clk`` and ``laneN_rx_data``. These slacks are
-from run 36 (fec_rx sign-off) in ``func``.
+the chip's tree and routes may take. In release 1.2 the MAC outputs hold
+by 29.1 ps beyond the MAC's 40 ps at FF at the strip (run 80) and by
+28.4 ps at the ECO strip (run 81). Sign-off times that hold against the
+early arrival of the budget's reference pin, which lies 10.1 ps (strip)
+and 10.3 ps (ECO strip) before the pin's mean of early and late arrival
+at FF (Run record: MAC port hold estimate, run 88). The MAC's flops may
+therefore be clocked at most 19.0 ps (strip) and 18.2 ps (ECO strip),
+plus the least wire delay, later than the strip's mean core arrival. A
+chip that times the hand-off constraints in OpenSTA reads the same
+reference pin the same way.
+
+The other margins are those of run 80 (fec_rx sign-off) in ``func``. The
+strip's mean core arrival is 249.4 ps after the pin at SS and 148.4 ps at
+FF. The MAC outputs leave 223.8 ps of setup at SS (``mac_spec_data[698]``),
+so the MAC's flops may be clocked at most that much earlier than the mean
+arrival. Sign-off counts that setup from the reference pin's late arrival,
+which lies after the pin's mean (Run record: MAC port hold estimate,
+section 5), so the margin from the mean is smaller by half the pin's
+spread between early and late arrival at SS, which was not measured. The
+SerDes inputs keep 411.8 ps of setup and 19.6 ps of hold slack at SS
+(26.2 ps at FF) inside the window of 60 to 380 ps, which bounds the
+mismatch that the chip may add between ``laneN_clk`` and
+``laneN_rx_data``. In release 1.0 (run 36) the MAC outputs left 244.9 ps
+of setup at SS, and the SerDes inputs 425.2 ps of setup and 17.0 ps of
+hold at SS.
 
 5. Port budgets
 ===============
@@ -325,40 +366,39 @@ their drops add. A partition may drop 1.0% from its M5 straps, and the top
 2.0% from its M7 straps, with the partitions' current included. On the
 limits the two levels take the whole 3%, and nothing is left to the chip's
 grid above the M7 pins. The drops measured with ideal supplies at each
-level's pins are given below.
+level's pins are given below for both releases.
 
 .. table:: static drop, worst rail
 
-   ============ ========= ================= ================================ ==================
-   level        limit     measured          worst place                      run
-   ============ ========= ================= ================================ ==================
-   ``fec_lane`` 1.0%      0.25% (1.75 mV),  VSS, a lane clock buffer         34 (fec_lane
-                          VDD 0.21%                                          sign-off)
-   ``fec_rx``   2.0%      1.69% (11.8 mV),  VSS, at the SRAM of slice 1      36 (fec_rx
-                          VDD 1.55%                                          sign-off)
-   ============ ========= ================= ================================ ==================
+   ============ ===== ============================ ============================ ============================
+   level        limit release 1.2                  release 1.0                  worst place, both releases
+   ============ ===== ============================ ============================ ============================
+   ``fec_lane`` 1.0%  0.24% (1.70 mV), VDD 0.22%,  0.25% (1.75 mV), VDD 0.21%,  VSS, a lane clock buffer
+                      run 79                       run 34
+   ``fec_rx``   2.0%  1.69% (11.8 mV), VDD 1.55%,  1.69% (11.8 mV), VDD 1.55%,  VSS, at the SRAM of slice 1
+                      run 80                       run 36
+   ============ ===== ============================ ============================ ============================
 
-The two worst figures add to 1.94%, which bounds the drop at any cell and
-leaves 1.06% of the 3% to the chip's grid on this layout. The power that
-the drop was computed from is listed below, on the sustained workload at
-TT.
+In release 1.2 the two worst figures add to 1.93%, which bounds the drop
+at any cell and leaves 1.07% of the 3% to the chip's grid (1.94% and
+1.06% in release 1.0). The power that the drop was computed from is
+listed below, on the sustained workload at TT. The release 1.2 column is
+from the power report of its sign-off runs, in which the SRAMs are the
+macro group less the four partitions and the top's own cells are the
+clock, sequential and combinational groups.
 
-.. table:: power on the sustained workload, TT
+.. table:: power on the sustained workload, TT (mW)
 
-   ======================== ============ ==================
-   part                     power (mW)   run
-   ======================== ============ ==================
-   one ``fec_lane``         8.10         34 (fec_lane
-                                         sign-off)
-   four partitions          32.4         36 (fec_rx
-                                         sign-off)
-   thirteen SRAMs           128.2        36 (fec_rx
-                                         sign-off)
-   the top's own cells      15.2         36 (fec_rx
-                                         sign-off)
-   ``fec_rx`` in all        175.8        36 (fec_rx
-                                         sign-off)
-   ======================== ============ ==================
+   ======================== ============= =============
+   part                     release 1.0   release 1.2
+   ======================== ============= =============
+   one ``fec_lane``         8.10, run 34  8.16, run 79
+   four partitions          32.4, run 36  32.7, run 80
+   thirteen SRAMs           128.2, run 36 128.2, run 80
+   the top's own cells      15.2, run 36  15.2, run 80
+   ``fec_rx`` in all        175.8, run 36 176.0, run 80
+   ECO strip in all         n/a           175.7, run 81
+   ======================== ============= =============
 
 The strip's sign-off carries each partition at the figure of its own run.
 Each SRAM counts with what its typical-only Liberty gives plus the 4 mW
@@ -395,7 +435,7 @@ following:
   settle after power-up, so a change while the strip operates is not
   timed. The testbench reads ``NODE_ID`` of every node with ``port_id``
   tied to ``B4`` and, in another run, to its complement ``4B`` (runs 45
-  and 46).
+  and 46 of release 1.0.1).
 * ``scan_enable`` and ``test_mode`` are held low before any reset is
   released and for as long as the strip operates.
 * A reset may change at any time against its clock. The strip bounds its
@@ -423,7 +463,10 @@ its clock domains in a fixed order, and each change of domain or edge
 passes a lockup latch. Every scan flop (``SDFH`` or ``SDFL``) has only an
 inverting output, so a chain with an odd number of flops delivers its data
 inverted. The reset synchronizer flops are left off the chains. The chains
-of the layouts signed off in runs 34 and 36 are listed below.
+are listed below. Their lengths, clocks, lockup latches, inversion and
+pins are the same in release 1.0 (runs 34 and 36) and release 1.2 (runs 79
+and 80). Release 1.2 changed the order of the flops inside each chain
+(section 12.2).
 
 .. table:: scan chains of fec_rx
 
@@ -446,21 +489,29 @@ lane chains' ``scan_in`` pins run from x 5.052 + 101.952 k to
 rising-edge and falling-edge core flops, and the falling-edge core flops
 pass to the ring without one.
 
-In run 37 (own checks) the scan shift simulation of the strip's final
-netlist shifted a pattern through each of chains 48 to 63. Each returned
-it after as many shift cycles as the table gives flops, inverted on chains
-48 to 61, and all 16 passed. That simulation takes the partitions as
-stubs. The partition's 12 chains were shifted on its final netlist of
-run 34 by the same check, through the target that commit 1ea8583 added to
-the sign-off, after run 37 had ended and outside the numbered runs. They
-returned the pattern after 312 cycles, and after 311 cycles inverted on
-chains 10 and 11, and all 12 passed.
+In release 1.2 the scan shift simulation shifted a pattern through each of
+the strip's chains 48 to 63 on its final netlist and through the
+partition's 12 chains on its own final netlist in run 82, and through the
+44 chains of the partition, the strip and the ECO strip in the release run
+(run 86). Every chain passed, which needs the pattern back after as many
+shift cycles as its table gives flops (here, or section 11.2 for the ECO
+strip), and inverted where that table says. The strip's simulation takes
+the partitions as stubs. In release 1.0, run 37 shifted chains 48 to 63
+and all 16 passed. The partition's 12 chains were shifted on its final
+netlist of run 34 by the same check, through the target that commit
+1ea8583 added to the sign-off, after run 37 had ended and outside the
+numbered runs, and again in the release run (run 40). They returned the
+pattern after 312 cycles, and after 311 cycles inverted on chains 10 and
+11, and all 12 passed.
 
-The chain hops between clock domains were timed in ``shift`` at FF in
-run 37, at each level alone and at the strip flat, and every hop met
-setup and hold. The least hold slack was 4,945.1 ps, on the lane-to-core
-hops of ``u_lane0`` at the strip flat, and the least setup slack 791.5 ps,
-on the top's core-to-ring hops.
+The chain hops between clock domains were timed in ``shift`` at FF at
+each level alone and at the strip flat. In release 1.2 (run 82) every hop
+met setup and hold, with the least hold slack 4,944.6 ps, on the
+lane-to-core hops of ``u_lane1`` at the strip flat, and the least setup
+slack 780.2 ps, on the top's core-to-ring hops. In release 1.0 (run 37)
+every hop met setup and hold, with the least hold slack
+4,945.1 ps, on the lane-to-core hops of ``u_lane0`` at the strip flat, and
+the least setup slack 791.5 ps, on the top's core-to-ring hops.
 
 In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
 take one 100 MHz tester clock, and the tester holds every reset pin high
@@ -479,15 +530,25 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 * The half-cycle SRAM paths hold only while ``core_clk`` keeps the duty
   cycle of section 4, which the chip's clock must meet and the strip
   cannot check.
+* The MAC output setup margin of section 4 is sign-off's slack, counted
+  from the reference pin's late arrival. Its value from the mean arrival
+  was not measured.
 * The lane chains were shifted in the partition's netlist alone, and the
   strip's shift takes the partitions as stubs, so these runs did not shift
   a lane chain through the strip's south pins (section 8).
-* The DRC deck ran on a sample of windows, 36 of the partition's 50 in
-  run 34 and 76 of the strip's 378 in run 36, and markers of the rules
-  that the kit's own blocks also break were not judged. The kit has no LVS
-  deck, so the GDS of both levels was traced from metal to the cells'
-  pins, with no device extracted.
-* No item failed in runs 34, 36 and 37.
+* In both releases the DRC deck ran on a sample of windows, 36 of the
+  partition's 50 and 76 of the strip's 378 (runs 34 and 36 of release 1.0,
+  runs 79 and 80 of release 1.2), and 76 of the ECO strip's 378 in run 81.
+  Markers of the rules that the kit's own blocks also break were not
+  judged. The kit has no LVS deck, so the GDS of both levels was traced
+  from metal to the cells' pins, with no device extracted.
+* Release 1.2 laid out the clock trees and hold repair again, and its
+  runs compared the flow's extraction with sign-off's on one MAC path
+  alone (run 88). The figures of the whole comparison in section 10.3 are
+  release 1.0's and are not measurements of the layouts of release 1.2.
+* No item failed in the sign-off runs 79 to 81 and the own checks of run
+  82 of release 1.2, nor in its release run (runs 83 to 86). No item
+  failed in runs 34, 36 and 37 of release 1.0.
 
 10. Hand-off views
 ==================
@@ -500,7 +561,9 @@ the routed levels, their GDS and the lane's timing views up to date, as
 each level, which must have read the same final DEF. Nothing in these
 folders is committed. ``make handoff-lane`` and ``make handoff-rx`` make
 one level each, and ``make handoff-timing`` times each level from its
-views alone (section 10.6).
+views alone (section 10.6). The ECO strip's views are gathered into
+``build/handoff/fec_rx_eco/`` by the same target (section 11.3) and timed
+alone by ``make handoff-timing-eco``.
 
 10.1 Views
 ----------
@@ -535,7 +598,7 @@ written or copied into the hand-off folder.
    ================ ============================================ ============================================
 
 The ``.odb`` files can be read by the router alone (Migmatite-FEC tools,
-section 4.2), so other tools take the DEF with the kit's LEF. The lane's
+section 4.3), so other tools take the DEF with the kit's LEF. The lane's
 supply pins are its M5 straps and the top's its M7 straps (section 6.1).
 
 The project's own SDC files source the sign-off tool's helper, which sets
@@ -544,10 +607,14 @@ The hand-off SDC files need no helper. They are written by the router's
 ``write_sdc`` from the final database with propagated clocks and with all
 three corners loaded, so that each budget stands as ``-clock CLOCK
 -reference_pin PIN``, where PIN is the register clock pin nearest the
-clock's mean arrival at every corner, within 0.3 ps of each corner's mean.
-A clock that reaches no register of the level (the lane clocks at the
-strip) keeps ``-clock CLOCK`` alone. ``set_driving_cell`` names the cell
-alone, which every corner's Liberty has. Each file holds plain SDC
+clock's mean arrival at every corner. In the hand-off constraints of
+release 1.2 (run 82) each pin stands within 0.1 ps of each corner's mean,
+except the ``ring_clk`` pins of the strip and the ECO strip, which stand
+up to 0.85 ps and 0.99 ps off, both at FF. On the layouts of release 1.0
+every pin stood within 0.3 ps (Run record: hand-off views timed on their
+own). A clock that reaches no register of the level (the lane clocks at
+the strip) keeps ``-clock CLOCK`` alone. ``set_driving_cell`` names the
+cell alone, which every corner's Liberty has. Each file holds plain SDC
 commands alone, with object queries as their only nested commands, and
 names no file. One file of a mode serves all three corners.
 
@@ -585,12 +652,13 @@ registers.
 
 The ``scan_in`` and ``scan_out`` arcs are the same in both models, because
 the kit's scan flops check SI whatever SE holds. The ``shift`` models
-differ in the reset arcs, which then pass the synchronizers' test bypass
-(the setup of ``laneN_rst_n`` to ``core_clk`` differs by 55 ps at SS), and
-in the top's minimum period of ``core_clk``, 1,570 ps at SS in ``shift``
-against 816 ps in ``func``, which comes from the half-cycle SRAM paths
-under the tester clock's duty-cycle allowance. A ``shift`` model would
-therefore fail a 941 ps clock. ``scan_enable`` and ``test_mode`` have no
+differ in the reset arcs, which then pass the synchronizers' test bypass,
+and in the top's minimum period of ``core_clk``, which comes from the
+half-cycle SRAM paths under the tester clock's duty-cycle allowance. In
+the models of release 1.2 (run 82) the setup of ``laneN_rst_n`` to
+``core_clk`` differed by 57.9 ps at SS, and the top's minimum period was
+1,550 ps at SS in ``shift`` against 785 ps in ``func``, so a ``shift``
+model would fail a 941 ps clock. ``scan_enable`` and ``test_mode`` have no
 arc in either model, because both modes hold them by case analysis, so
 neither the models nor the strip's sign-off time a change of
 ``scan_enable`` between shift and capture.
@@ -625,12 +693,14 @@ The strip's own checks read the partition in ``shift`` as listed below.
                                        session
    =================================== ====================================================
 
-In ``shift`` the strip's hand-off timing gave the same figures to 0.1 ps
-with either partition model (run 47). Flat timing reads both netlists with
+In ``shift`` the strip's hand-off timing gave the same worst figures with
+either partition model, at every corner in release 1.2 (run 82) and to
+0.1 ps in release 1.0 (run 47). Flat timing reads both netlists with
 their extraction and covers what no model holds:
 
 * the partitions' inner paths with their clocks arriving through the
-  strip's tree, where the worst ``func`` slacks of both levels lie,
+  strip's tree, where the worst ``func`` slacks of both levels lay in
+  release 1.0 (run 37) and the worst hold lies in release 1.2 (run 82),
 * the exceptions that name ``-to`` or ``-through``, the crossings' bounds
   and hold exceptions among them, which the models leave out and flat
   timing sets again for every lane clock,
@@ -647,10 +717,10 @@ final layout, copied from the sign-off run of the level once its report
 shows that it read the same final DEF and that its parasitics check
 passed. A chip analysis on these files therefore times each level as it
 was signed off. The flow's own extraction, on which the flow and the
-timing models work, carries about 6% (strip) to 10% (partition) more
-capacitance and about 2% less resistance. In run 44 it read up to 8.4 ps
-less setup and up to 1.6 ps more hold than sign-off, so it is not handed
-off.
+timing models work, is not handed off. On the layouts of release 1.0
+(run 44) it carried about 6% (strip) to 10% (partition) more capacitance
+and about 2% less resistance than sign-off's, and read up to 8.4 ps less
+setup and up to 1.6 ps more hold.
 
 The ASAP7 kit has one set of extraction rules, which holds a single model,
 and has no per-corner rules. The three files of a level are identical byte
@@ -679,42 +749,59 @@ again on every call. A view that cannot be made must be given with its
 reason on make's command line or in ``scripts/handoff.mk``, as
 ``handoff_reason.LEVEL.VIEW=REASON``, and the manifest then lists the
 reason in its place. Any other view that is missing fails the target.
-Every view of both levels is made at present, 27 a level.
+In the release run of release 1.2 (run 86) every view was made, 27 for
+the partition, 27 for the strip and 21 for the ECO strip, which has three
+stage databases.
 
 10.6 Timing from the views alone
 --------------------------------
 
 ``make handoff-timing`` times each level in OpenSTA from its hand-off
 folder and the kit's Liberty alone, with the SRAM's Liberty and, at the
-strip, the partition's hand-off model. Every object of the constraints
-matched, and in run 47 the worst slacks stood beside those of the sign-off
-runs of the same layouts as below (Run record: hand-off views timed on
-their own).
+strip, the partition's hand-off model. ``make handoff-timing-eco`` does
+the same for the ECO strip. In release 1.2 (run 82) every object of the
+constraints matched in all three configurations, and the worst setup and
+hold of every mode and corner came within 0.7 ps of the sign-off runs 79
+to 81. The release run timed the views of all three again and passed
+(run 86). Section 12.3 gives the ECO strip's figures of release 1.2. The
+worst slacks of the partition and the strip in run 82 are given below
+for each mode and corner, beside those of the sign-off runs 79 and 80 on
+the same layouts. The strip's rows read the partition's ``func`` model,
+as its sign-off does. Release 1.0's figures are in its run record (Run
+record: hand-off views timed on their own, run 47).
 
-.. table:: worst slack from the hand-off views beside sign-off, run 47 (ps)
+.. table:: worst slack from the hand-off views and in sign-off, release 1.2, run 82 (ps)
 
-   ========== ====== ================== ================== ================== ==================
-   level      mode   setup, SS          hold, FF           output setup, SS   output hold, FF
-                     views / sign-off   views / sign-off   views / sign-off   views / sign-off
-   ========== ====== ================== ================== ================== ==================
-   fec_lane   func   +64.8 / +64.8      +1.4 / +1.4        +100.8 / +102.4    +16.0 / +16.3
-   fec_lane   shift  +305.3 / +303.7    +1.4 / +1.4        +7,130.3 /         +16.0 / +16.3
-                                                           +7,130.2
-   fec_rx     func   +130.2 / +130.2    +3.2 / +3.2        +244.8 / +244.9    +25.5 / +25.3
-   fec_rx     shift  +352.1 / +352.1    +3.2 / +3.2        +7,156.4 /         +25.5 / +25.3
-                                                           +7,156.5
-   ========== ====== ================== ================== ================== ==================
+   ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
+   level      mode   corner setup    setup    hold     hold     output   output   output   output
+                                                                setup    setup    hold     hold
+                            views    sign-off views    sign-off views    sign-off views    sign-off
+   ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
+   fec_lane   func   SS     +83.9    +83.4    +9.7     +9.0     +112.4   +112.8   +47.2    +47.4
+   fec_lane   func   TT     +139.2   +139.0   +12.0    +11.8    +136.7   +136.9   +28.0    +28.2
+   fec_lane   func   FF     +170.3   +170.1   +7.8     +7.8     +150.6   +150.8   +17.2    +17.4
+   fec_lane   shift  SS     +306.2   +305.7   +9.7     +9.3     +7,132.3 +7,132.2 +47.2    +47.4
+   fec_lane   shift  TT     +371.2   +371.0   +12.0    +11.8    +7,175.1 +7,175.1 +28.0    +28.2
+   fec_lane   shift  FF     +405.9   +405.8   +7.8     +7.8     +7,200.2 +7,200.2 +17.2    +17.4
+   fec_rx     func   SS     +155.5   +155.5   +19.6    +19.6    +223.0   +223.8   +80.4    +80.1
+   fec_rx     func   TT     +218.5   +218.5   +16.9    +16.9    +308.0   +308.7   +52.2    +52.7
+   fec_rx     func   FF     +249.2   +249.2   +9.1     +9.1     +355.0   +355.7   +29.6    +29.1
+   fec_rx     shift  SS     +349.0   +349.0   +19.6    +19.6    +7,168.3 +7,168.6 +80.4    +80.1
+   fec_rx     shift  TT     +497.4   +497.4   +16.9    +16.9    +7,248.3 +7,247.7 +52.2    +52.7
+   fec_rx     shift  FF     +574.5   +574.5   +9.1     +9.1     +7,295.7 +7,295.2 +29.6    +29.1
+   ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
 
-The record gives every corner. The differences, 1.6 ps at most, come from
-the one reference pin that a hand-off file uses at all three corners where
-sign-off picks one a corner.
+Every difference in the table lies on a path that starts or ends at a
+port, whose budget counts from a reference pin. A hand-off file uses one
+pin at all three corners, where sign-off picks one a corner
+(section 10.1). In release 1.0 the differences reached 1.6 ps.
 
 Two settings belong to the chip's session and not to the constraints. In
 ``shift``, OpenSTA takes the conditional arc of a clock gate whose SE is
 held at 1, which has a falling edge alone, and loses the clock behind the
 partition's 11 gates. Holding SE at 0 on those gate pins, as flat timing
-does, keeps the clock. The partition's lane clock reference pin lies
-behind such a gate.
+does, keeps the clock. In release 1.0 the partition's lane clock
+reference pin lay behind such a gate.
 
 11. Release 1.1
 ===============
@@ -732,8 +819,8 @@ what differs for the strip (Run record: release 1.1 strip ECO).
 Ports, pin shapes, pin order, die and core are those of release 1.0. The
 sign-off command's frozen check compared them with the 1.0 final layout in
 run 62 and found them unchanged, and found no 1.0 cell moved or resized.
-Sections 2, 3, 5 and 6 hold for release 1.1 as written. Section 4 holds
-too, with the figures of 11.4.
+Sections 2, 3, 5 and 6 hold for release 1.1 with the figures of release
+1.0, and section 4 with those of 11.4.
 
 11.2 Scan chains
 ----------------
@@ -767,8 +854,9 @@ cycles above, with the inversion above (run 63).
 ``edit``, ``route`` and ``final``. The views are written by the same
 scripts as those of release 1.0, from the ECO's final database and its
 sign-off run. The LEF keeps the pins and outline of release 1.0, and every
-other view is new. A chip takes the partition's views of section 10 for
-both releases.
+other view is new. A chip took the release 1.0 partition's views for both
+releases 1.0 and 1.1. Release 1.2 gives new views of all three (section
+12.1).
 
 11.4 Timing and clocks
 ----------------------
@@ -793,12 +881,13 @@ beside release 1.0 (runs 36 and 37).
    SRAM half-cycle paths                met           met           63
    ==================================== ============= ============= =======
 
-The worst flat paths lie inside a partition and did not change. The mean
-core clock arrival at the strip's port registers, against which the port
-budgets of section 5 count, came 1.5 ps later at SS (250.1 ps against
-248.6 ps) and 0.8 ps later at FF, and the ring clock's moved by 0.1 ps. The new flops reach
-the core tree through 11 leaf buffers of their own, each beside an
-existing leaf and driven from that leaf's parent net.
+In release 1.1 the worst flat paths lay inside a partition and did not
+change. The mean core clock arrival at the strip's port registers, against
+which the port budgets of section 5 count, came 1.5 ps later at SS
+(250.1 ps against 248.6 ps) and 0.8 ps later at FF, and the ring clock's
+moved by 0.1 ps. The new flops reach the core tree through 11 leaf
+buffers of their own, each beside an existing leaf and driven from that
+leaf's parent net.
 
 12. Release 1.2
 ===============
@@ -816,9 +905,10 @@ Ports, pin shapes, pin order, die and core, the partition's outline and
 channels and the SRAM sites are those of release 1.0. The partition's LEF,
 floorplan and placement are byte for byte those of release 1.0, and the
 strip's floorplan too, because the flow changes begin at the clock tree.
-Sections 2, 3, 5 and 6 hold as written. The views of section 10 are new
-for all three levels, and a chip must take them as a set, since the strip's
-tree was balanced against the partition's new timing models.
+Sections 2, 3, 5 and 6 hold as written, each figure with its release. The
+views of section 10 are new for all three configurations, and a chip must
+take them as a set, since the strip's tree was balanced against the
+partition's new timing models.
 
 12.2 Scan chains
 ----------------
@@ -828,9 +918,11 @@ the inversion of every chain are those of sections 8 and 11.2. The chains
 are stitched by location after global placement, as before, and each run
 of a chain (its flops of one clock and edge) keeps its members and its
 first and last flop. The order inside each run now comes from the clock
-tree stage, where ``flow/scan/reorder.tcl`` sets it by clock leaf and
-arrival so that few hops capture on a clock that arrives later than their
-launch clock. A chip's test program must take the order of a run from the
+tree stage, where ``flow/scan/reorder.tcl`` keeps the flops of one clock
+leaf together, nearest flop next, and goes from each leaf to the one whose
+hop loses least hold by an estimate from the early arrivals at FF, so
+that few hops capture on a clock that arrives later than their launch
+clock. A chip's test program must take the order of a run from the
 hand-off netlist of release 1.2, not from an earlier release. The strip's
 chains of release 1.2 begin and end on other flops than those of release
 1.0, because its placement followed the partition's new timing models.
@@ -862,8 +954,9 @@ the partition and the strip from their views alone, and ``make
 handoff-timing-eco`` the release 1.1 strip of release 1.2, each against
 its own sign-off run. In run 82 every object of the constraints matched,
 and the worst setup and hold of every mode and corner came within 0.7 ps
-of sign-off's, and the output figures within 1.0 ps. The worst figures of the ECO strip, which release 1.1 had
-not timed from its views, are given below.
+of sign-off's, and the output figures within 1.0 ps. The worst figures of
+the ECO strip, which release 1.1 had not timed from its views, are given
+below.
 
 .. table:: worst slack of the ECO strip from its hand-off views beside sign-off, run 82 (ps)
 
@@ -904,8 +997,9 @@ release: release 1.0 (runs 34, 36 and 37) and, for the ECO strip, release
                                         ps            ps
    ==================================== ============= ============= ========
 
-The MAC outputs now hold by 29.1 ps beyond the MAC's 40 ps at FF, so the
-allowance of section 4 for the MAC's flops grows from 25.3 ps to 29.1 ps
-at the strip and 28.4 ps at the ECO strip. Port budgets count from the
+The MAC outputs now hold by 29.1 ps beyond the MAC's 40 ps at FF, against
+25.3 ps in release 1.0, and by 28.4 ps at the ECO strip. Measured from the
+mean core arrival, the allowance of section 4 for the MAC's flops is
+19.0 ps at the strip and 18.2 ps at the ECO strip (run 88). Port budgets count from the
 mean clock arrivals at the registers, which the hand-off constraints of
 release 1.2 carry, so a chip must take those constraints with the views.

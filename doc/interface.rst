@@ -16,6 +16,10 @@ applied. A register ring gives access to configuration and status. The four
 lane partitions are copies of ``fec_lane``. Everything a testbench can see at
 the ports of both levels is defined here.
 
+The behaviour is that of the RTL frozen for release 1.0. Release 1.1 adds
+the top node's lane counters (section 6.4), and release 1.2 changes no RTL,
+port or pin, so everything below holds for release 1.2 as written.
+
 2. Code and data layout
 =======================
 
@@ -257,9 +261,9 @@ edge of its own domain's clock after that ring edge.
 The latency of each kind of access on an idle ring is given below, from the
 ``ring_clk`` edge at which the west port takes the request to the edge that
 drives the response onto ``ring_out``. It is the same at every node, and was
-measured in the registers and lane_reset runs of the testbench (run 26). A
-busy ring adds the cycles in which the answering node has a message to
-forward.
+measured in the registers and lane_reset runs of the testbench on the RTL
+of release 1.0 (run 26). A busy ring adds the cycles in which the
+answering node has a message to forward.
 
 .. table:: ring access latency
 
@@ -325,6 +329,8 @@ The top node is node 4 and has the registers below.
 
 The release column gives the first release with the register. In release 1.0
 an access to 0x0B to 0x0E is REFUSED like any other address outside the map.
+Release 1.2 builds the strip both without and with the release 1.1 ECO,
+and only the ECO strip has these registers.
 
 Counters are 32 bits wide, wrap, and are cleared by the core reset. A
 codeword adds to ``SYMBOL_ERRORS`` the symbols that its correction changes,
@@ -366,7 +372,8 @@ keeps delivering all four lanes while any reset is asserted.
 The table below gives the top's ``STATUS`` bits for lane N as a read
 samples them at each rising ``core_clk`` edge after a lane reset. Edge 0 is
 the first one after ``laneN_rst_n`` falls while the top runs, and the edges
-were measured in the lane_reset run of the testbench (run 26).
+were measured in the lane_reset run of the testbench on the RTL of release
+1.0 (run 26).
 
 .. table:: top STATUS after a lane reset
 

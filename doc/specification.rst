@@ -21,9 +21,9 @@ north edge twice, first as a speculative copy and nine cycles later as the
 checked word with its corrected and uncorrectable flags. A register ring
 gives access to configuration and status.
 
-The block has 84,269 placed standard cells and 13 SRAMs in two hardened
-levels, with EB_DEPTH = 10, the top of its range (runs 34 and 36). The names below
-are fixed, because the sign-off limits refer to them.
+In release 1.2 the block has 80,436 placed standard cells and 13 SRAMs in
+two hardened levels, with EB_DEPTH = 10, the top of its range (runs 79 and
+80). The names below are fixed, because the sign-off limits refer to them.
 
 .. table:: design names
 
@@ -588,7 +588,7 @@ slice of the output bus, with the pin edge facing the slice's logic. The
 decoder takes the band's centre between slices 6 and 7, and the slices spread
 to either side. The slice input registers sit against the SRAM pin edge. The
 output registers sit in rows against the north edge under their pins, in the
-5 um left above the SRAMs.
+5 um left above the SRAMs (4.65 um on the layout, run 89).
 
 8.3 Pins
 --------
@@ -646,6 +646,13 @@ edge, and each change of domain or edge within a chain passes a lockup latch
 clocked by the launching clock. Clock gates are the ICG cell behind a wrapper,
 with its test enable driven by ``scan_enable`` or ``test_mode``.
 
+From release 1.2 on, the flops of each run between lockup latches are put
+in order again in the clock tree stage, by clock leaf and arrival, so that
+few hops capture on a clock that arrives later than their launch clock.
+Only the order inside a run changes. The ends, lengths, domain order and
+lockup latches of every chain stay as stitched (Run record: release 1.2
+hold margin).
+
 The reset synchronizer flops assert asynchronously, and the library has no
 scan flop with an asynchronous reset. They are left off the chains, and
 ``test_mode`` bypasses them.
@@ -679,7 +686,9 @@ at every level, flat across the hierarchy and at the ECO strip. Two
 extractions of one layout have differed by up to 1.6 ps, and a chip
 analysis extracts the block again. The margin is bought at its cause, the
 scan hops that capture on a later clock than they launch on, and not by
-repair alone (Run record: release 1.2 hold margin).
+repair alone (Run record: release 1.2 hold margin). Release 1.2 holds by
++7.8 ps in the partition, +9.1 ps at the strip, +7.8 ps at the ECO strip
+and +7.8 ps flat, each at FF (runs 79 to 82).
 
 The input line comes from the lane tree. At 150 ps of insertion against
 60 ps of minimum input delay, each of the 200 inputs needs roughly 100 ps of
@@ -699,57 +708,72 @@ each level.
 11. Sizes and margins
 =====================
 
-The main sizes and margins are derived below. The first cut rests on the
-planned instance counts. The measured column names the run of the run table
-that gave each figure, and items that need a clock tree, routing or flat
-timing are still to be measured. Figures that rest on the SRAM's
-typical-only Liberty are estimates.
+The main sizes and margins are derived below. The first cut of the sizes
+rests on the planned instance counts and a 420 um strip, and the band and
+pin rows are derived on the real outline of 413.2 x 82.6 um. The measured column names the
+run of the run table that gave each figure. Runs 79 to 82 and 89 measured
+the final layouts of release 1.2, and the earlier runs measured layouts of
+the same outline. Figures that rest on the SRAM's typical-only Liberty are
+estimates, and the two rows that no run has measured are explained in
+section 13.
 
 .. table:: sizes and margins
 
-   ========================================================================= =============== =================
+   ========================================================================= =============== =================================
    item and derivation                                                       first cut       measured (run)
-   ========================================================================= =============== =================
+   ========================================================================= =============== =================================
    die width, 4 x 100 um of partitions, 3 x 4 um and 2 x 4 um of channels    420 um          413.2 um (4)
    die height, 3 um strip, 48 um lane row, 33 um band                        84 um           82.6 um (4)
    aspect ratio                                                              5.0 : 1         5.001 : 1 (4)
    partition outline                                                         100 x 48 um     97.6 x 44.0 um (3)
-   partition utilization                                                     58%             57.5%, 61.0% placed (3)
-   partition cell area, 4,800 um2 at 58%                                     2,784 um2       2,437 um2 placed (3)
+   partition utilization                                                     58%             57.5% sized, 61.0% placed (3),
+                                                                                             63.2% routed (79)
+   partition cell area, 4,800 um2 at 58%                                     2,784 um2       2,437 um2 placed (3),
+                                                                                             2,526 um2 routed (79)
    partition instances, about 0.14 um2 each                                  20,000          12,316 synth.,
-                                                                                             15,586 placed (34)
+                                                                                             14,554 placed (79)
    top's own instances                                                       17,000          16,239 synth.,
-                                                                                             21,925 placed (36)
+                                                                                             22,220 placed (80)
    instances at all levels, four partitions and the top's own                97,000          65,503 synth.,
-                                                                                             84,269 placed (34, 36)
+                                                                                             80,436 placed (79, 80)
    SRAM row, 13 x 8.36 um                                                    108.7 um        108.7 um (4)
    slice pitch, 420 um x 64 / 800                                            33.6 um         33.1 um (4)
-   band area left beside the SRAMs, 420 x 33 um less 13 x 8.36 x 28 um       10,817 um2      to be measured
-   north pin pitch, 1,608 pins over 420 um                                   0.26 um         to be measured
-   south pin pitch, 226 pins over a 100 um lane                              0.44 um         to be measured
+   band area left beside the SRAMs, 413.2 x 33.2 um less 13 x 8.36 x 28 um   10,675 um2      11,126 um2 (89)
+   north pin pitch, 1,608 pins over the 413.2 um outline                     0.257 um        0.256 um, 1,608 pins (89)
+   south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (89)
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
-   release loop slack (6.4)                                                  31 ps           122.9 ps flat (19)
-   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          359.3 ps hold slack
-                                                                                             at the write port,
-                                                                                             FF (43)
-   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          159.4 ps setup slack
-                                                                                             at the write port,
-                                                                                             SS (43)
-   lane clock insertion at SS                                                150 ps          155 ps (20)
-   scan chain length, partition and top                                      at most 400     312 and 307 (3, 4)
+   release loop slack (6.4)                                                  31 ps           195.7 ps flat (82)
+   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          361.9 ps hold slack at the write
+                                                                                             port, FF (82)
+   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          166.2 ps setup slack at the write
+                                                                                             port, SS (82)
+   lane clock insertion at SS                                                150 ps          208.3 ps (82)
+   scan chain length, partition and top                                      at most 400     312 and 307 (82)
    hold buffers, partition and top                                           8% and 10%      2.56% and 6.21% (82)
-   ========================================================================= =============== =================
+   ========================================================================= =============== =================================
 
 The partition outline is sized at 58% from the netlist after the scan swap,
 with the growth from the clock tree, hold buffers and repair measured at the
 first placement. The die is then redrawn at 5:1 around it. The planned size
 is corrected from measurement and is not reached by changing function. With
 EB_DEPTH = 10, the top of its range, the planned sizes are now the measured
-ones: 12,316 synthesized and 15,586 placed cells in each partition, 16,239
-synthesized and 21,925 placed cells of the top's own, and 84,269 placed
-cells at all levels against the first cut of 97,000. Placed counts leave out
-taps and fillers.
+ones of release 1.2: 12,316 synthesized and 14,554 placed cells in each
+partition, 16,239 synthesized and 22,220 placed cells of the top's own, and
+80,436 placed cells at all levels against the first cut of 97,000 (runs 79
+and 80). Release 1.0 placed 15,586, 21,925 and 84,269 cells (runs 34 and
+36). The difference lies mostly in the hold cells, which fell from 1,860 to
+787 in each partition and rose from 1,915 to 2,207 at the top, as the
+hold-buffer report gives them. Placed counts leave out taps and fillers.
+
+The band is measured as the full width of the die above the partition row,
+413.208 x 34.290 um from the row's top at 48.330 um to the north edge, less
+the 13 SRAMs of 8.36 x 28 um. A pin pitch is measured as the span between
+the centres of the outermost pins of an edge, divided by the number of gaps
+between them. The 1,608 north pins span 411.888 um, and no two centres lie
+closer than 0.192 um. The 226 south pins of each partition span 97.200 um
+at an even 0.432 um, on the partition's own edge and under each of the four
+partitions at the edge of the strip (run 89).
 
 12. Verification plan
 =====================
@@ -805,6 +829,10 @@ counters of the top node in the workload, errors, core_reset, registers and
 ring_reset runs, against per-lane counts that the patched reference model
 also gives (Run record: testbench, coverage and mutants, run 62).
 
+Release 1.2 adds no run. The testbench, the release 1.1 patches and the
+cases are locked, and its sign-off runs 79 to 81 passed the twelve runs on
+the RTL and in gate-level simulation of the new netlists.
+
 12.3 Further checks
 -------------------
 
@@ -835,15 +863,42 @@ The run table gives what has run so far and where each figure comes from.
 13. Open items
 ==============
 
-The rows of section 11 marked "to be measured" have not been measured on
-the layouts: the band area beside the SRAMs, the north and south pin
-pitches, the elastic buffer's need against its depth and the lane skew
-held at 100 ppm. The SRAM margins of 7.3 were measured as path slack with
-the duty-cycle allowance counted (Run record: half-cycle paths of the
-SRAMs), and still rest on the SRAM's typical-only Liberty.
+The elastic buffer's need against its depth and the lane skew that it
+holds at 100 ppm (6.3) have not been measured. The testbench checks that
+no buffer overflows and no deskew is lost with 2.5 ns of skew and the lanes
+100 ppm fast or slow (skew_fast and skew_slow, both passed in run 80), and
+that each lane's fill, read at set points of a run, does not exceed
+EB_DEPTH. It reports neither the greatest fill of a buffer nor the greatest
+skew that the buffers hold, so only a new testbench run could measure
+them. The testbench is locked, and a changed one lies
+outside release 1.2.1, which changes records only, so both rows stay open.
+The band area beside the SRAMs and the north and south pin pitches, open
+until now, were measured on the final layouts of release 1.2 (run 89).
+
+The SRAM margins of 7.3 were measured as path slack with the duty-cycle
+allowance counted (Run record: half-cycle paths of the SRAMs, and run 82
+for release 1.2), and still rest on the SRAM's typical-only Liberty.
 
 Release 1.1 leaves two items open. No run reaches a lane counter's wrap at
 2^32, and no register can preload one. The interface datasheet does not
 bound how long a read of a core or lane register is still answered RESET
 after its domain leaves reset, so a value sampled at the first core edge
 out of reset has not been seen (Run record: release 1.1 strip ECO).
+
+Release 1.2 leaves these open as well:
+
+* The MAC delay cells take 4.83% of the strip's cell area against the 3%
+  planned for them in 10.1, while the strip's hold cells in all stay at
+  6.21% against the budget of 10% (run 82).
+* The strip's hold cells rose from 5.59% to 6.21% of its cell area for the
+  5 ps margin. Of them, 330 lie on paths to the MAC ports, where the flow's
+  estimate of hold lies about 17 ps under sign-off's, because the router
+  takes the MAC budget's reference pin at its late arrival and sign-off at
+  its early one (Run record: MAC port hold estimate, run 88).
+* Two control mutants of the partition (``core_data_marker`` held at 1)
+  survive, because no port of the strip can show them. Only a testbench of
+  the partition alone could catch them.
+* The locked testbench fails two runs, core_reset and registers, at a core
+  period of 800 ps, because they count their limits in core periods while
+  each ring access takes 5 ns. Both pass at 941 ps (Run record: testbench,
+  coverage and mutants).
