@@ -6,10 +6,11 @@
 Migmatite-FEC run table
 =======================
 
-Each row below is one run of the flow or of the sign-off command, at the
-commit given. Timing is at the SS corner with 5% OCV and 30 ps of setup
-uncertainty, by the router's estimate at placement. A record of each run
-that decided something follows the table in its own file.
+Each row below is one run of the flow, of the sign-off command or of the
+project's own checks, at the commit given. Setup is timed at the SS corner
+with 5% OCV and 30 ps of setup uncertainty, and the notes after the table
+give the source of each column. A record of each run that decided
+something is in the file named in its row.
 
 .. table:: runs
 
@@ -102,26 +103,54 @@ that decided something follows the table in its own file.
    84  fec_rx            release  9294feb   +155.5   0        +9.1     0        0     3,394        release.rst
    85  fec_rx_eco        release  9294feb   +145.0   0        +7.8     0        0     3,517        release.rst
    86  all               checks   9294feb   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
+   87  all               ci       a37c857   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
+   88  fec_rx            mac hold 0e17471   n/a      n/a      +10.7    n/a      n/a   n/a          mac_hold.rst
+   89  all               measures c831398   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
+   90  fec_lane          release  0e17471   +83.4    0        +7.8     0        0     2,526        release.rst
+   91  fec_rx            release  0e17471   +155.5   0        +9.1     0        0     3,394        release.rst
+   92  fec_rx_eco        release  0e17471   +145.0   0        +7.8     0        0     3,517        release.rst
+   93  all               checks   0e17471   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
+   94  all               ci       29dd068   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
 slack is by ideal clocks and wires by fan-out, before scan and repair.
 From run 8 on, WNS is at SS and hold at FF, both from the router's reports
-or, in sign-off runs, from the sign-off command's own extraction. Overflow
-is that of global routing, and DRC counts the router's markers. A commit
-marked with an asterisk carries flow changes that were committed after it.
+or, in sign-off runs, from the sign-off command's own extraction. The rows
+of own checks (stage ``checks``) give the WNS and hold of flat timing, and
+runs 44 and 47, which time the hand-off views from OpenSTA alone, give the
+worst of both levels. Overflow is that of global routing, and DRC counts
+the router's markers. A commit marked with an asterisk carries flow
+changes that were committed after it.
+
+The release runs from a clean checkout are 38 to 40 (release 1.0, commit
+3d4017c), 50 to 52 (release 1.0.1, commit 43194a9), 64 to 67 (release
+1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb) and 90 to
+93 (release 1.2.1, built from commit 0e17471).
+
+Runs 87 and 94 timed CI on fresh clones with no other run on the
+machine. Run 88
+reads the worst MAC port of the release 1.2 strip as the flow's final
+stage does, which gives its hold of +10.7 ps at FF, and in sign-off's own
+extraction, which gives +29.4 ps on the same port. Run 89 measures the
+outline and counts the cells of the release 1.2 final layouts.
+
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks
 ran on an unfinished testbench and count for nothing. Runs 45 and 46 are
 the function checks of the committed one. Runs 48 and 49 tried a
 testbench that the sign-off command refused, which was not kept (both
-failed its design check). Runs 44 and 47 time the hand-off
-views from OpenSTA alone, and their WNS and hold are the worst of both
-levels. Runs 53 to 63 are release 1.1's ECO on the strip: flow runs of
-its stages (reported at their final stage), its sign-off runs, and the own
-checks on its database, whose WNS and hold are those of flat timing. Runs 68 to
-82 are release 1.2's: trials at the clock tree stage (68 to 70), flow runs
-of each level, the first sign-off runs in folders of their own and flat
-timing on them (74 to 77), the ECO's equivalence on its patch (78), and
-the sign-off runs that renewed the record with their own checks (79 to
-82), and the release run (83 to 86).
+failed its design check).
+
+Runs 53 to 63 are release 1.1's ECO on the strip: flow runs of its stages
+(reported at their final stage), its sign-off runs, and the own checks on
+its database.
+
+Runs 68 to 86 are release 1.2's: trials at the clock tree stage (68 to
+70), flow runs of each configuration (71 to 73), the first sign-off runs in
+folders of their own and flat timing on them (74 to 77), the ECO's
+equivalence on its patch (78), the sign-off runs that renewed the record
+(79 to 81) with their own checks (82), and the release run (83 to 86).
+Run 82 also timed the hand-off views of all three configurations alone,
+within 0.7 ps of sign-off. It was stopped before the own checks on the
+ECO database, which the release run then made (run 86).

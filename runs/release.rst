@@ -6,10 +6,102 @@
 Run record: releases
 ====================
 
-1. Release 1.2 (runs 83 to 86)
+1. Release 1.2.1 (runs 90 to 93)
+================================
+
+Release 1.2.1 is commit 874b767. It brings the documents and records up
+to date with release 1.2. Two files that ``make signoff`` reads changed after commit 9294feb:
+``flow/scan/reorder.tcl``, whose comments describe the order the clock
+tree stage keeps, and ``scripts/checks.mk``, which gained the report
+target ``mac-hold-terms`` with its script ``scripts/mac_hold_terms.tcl``.
+A fresh clone of commit 0e17471, which holds both, with an empty
+``build/`` and the locked limits beside it, therefore ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+at the Makefile's pinned eight threads, with only light scripts beside
+it. That built the partition and the strip from synthesis to GDS and the ECO
+after them, signed off each with the release bars (run 90 for
+``fec_lane``, run 91 for ``fec_rx``, run 92 for the ECO strip), and ran
+the project's own checks, the shift of every chain, the hand-off views of
+all three and their timing alone (run 93). The whole command took 145.5
+minutes (8,731 s) and ended with status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_rx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.56% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 6.21% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx/final.def
+   handoff: fec_rx 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_timing fec_lane: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 12 models
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.56% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 6.07% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 6 models
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+
+The final DEFs and databases of all three configurations are the same
+files, byte for byte, as those of runs 79 to 81 and of the release 1.2
+run (DEF md5 6f12bdc2, 84a3676b and 9a214d77). Setup at SS, hold at FF,
+cell area and IR drop in the three sign-off reports equal those of runs
+79 to 81, and flat timing gave +116.7 ps of setup and +7.8 ps of hold as
+in run 82.
+
+The files changed after commit 0e17471 are the documents (README.rst,
+the files in doc/ and runs/ and tools/README.rst) and
+``scripts/outline_measures.py``, which only its own command runs
+(Run record: release 1.2 layout measures). A search of the Makefile, its
+includes, .ci/run, the sign-off configurations and every script under
+scripts/, flow/ and tools/ found none of these file names, and the rule
+database that ``make -pn signoff ci`` printed on a fresh clone lists none
+of them. That dry run stopped at the stamp of a generated report, which an
+empty build folder lacks, after the database was printed. CI takes only
+its test command, ``make ci``, from the README, and that is unchanged. The
+layouts and sign-off runs of release 1.2 therefore stand for release 1.2.1
+as well as its own release run.
+
+The release carries the weaknesses that the README lists.
+
+2. Release 1.2 (runs 83 to 86)
 ==============================
 
-Release 1.2 is commit 9294feb, tagged ``v1.2``. It lays out the partition
+Release 1.2 is commit 9294feb. It lays out the partition
 and the strip again with the scan hops ordered on the clock tree and hold
 repaired to a margin of 5 ps at sign-off, and applies the release 1.1 ECO
 to the new strip (Run record: release 1.2 hold margin). A fresh clone of
@@ -87,10 +179,10 @@ length of RESET answers after a reset that the interface datasheet leaves
 open, the locked testbench's two failures at an 800 ps core period, and
 CI's time beside the release run over its 20-minute aim.
 
-2. Release 1.1 (runs 64 to 67)
+3. Release 1.1 (runs 64 to 67)
 ==============================
 
-Release 1.1 is commit 5a0753f, tagged ``v1.1``. It adds the four lane
+Release 1.1 is commit 5a0753f. It adds the four lane
 counters of the top node as an ECO on the routed strip of release 1.0
 (Run record: release 1.1 strip ECO). A fresh clone of that commit, with an
 empty ``build/`` and the locked limits beside it, ran
@@ -164,10 +256,10 @@ that no run reaches, the length of RESET answers after a reset that the
 interface datasheet leaves open, release 1.1's hand-off views not timed
 alone, and CI over its 20-minute aim.
 
-3. Release 1.0.1 (runs 50 to 52)
+4. Release 1.0.1 (runs 50 to 52)
 ================================
 
-Release 1.0.1 is commit 43194a9, tagged ``v1.0.1``. It changes no RTL and
+Release 1.0.1 is commit 43194a9. It changes no RTL and
 no layout. It adds the hand-off corrections: constraints that read without
 the sign-off tool, timing models of ``shift``, the sign-off extraction as
 hand-off parasitics, the check of the SRAMs' half-cycle paths, and the
@@ -230,10 +322,10 @@ Runs 41 to 43 signed off the layouts of release 1.0 again, with the
 project's own checks, at the start of this release's work. Their figures
 equal those of runs 38 to 40, and the final DEFs were the same files.
 
-4. Release 1.0 (runs 38 to 40)
+5. Release 1.0 (runs 38 to 40)
 ==============================
 
-Release 1.0 is commit 3d4017c, tagged ``v1.0``. A fresh clone of that
+Release 1.0 is commit 3d4017c. A fresh clone of that
 commit, with an empty ``build/`` and the locked limits beside it, ran
 
 .. code-block:: text
