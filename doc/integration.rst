@@ -262,7 +262,7 @@ by 29.1 ps beyond the MAC's 40 ps at FF at the strip (run 80) and by
 28.4 ps at the ECO strip (run 81). Sign-off times that hold against the
 early arrival of the budget's reference pin, which lies 10.1 ps (strip)
 and 10.3 ps (ECO strip) before the pin's mean of early and late arrival
-at FF (Run record: MAC port hold estimate, run 88). The MAC's flops may
+at FF (Run record: MAC port hold estimate, run 100). The MAC's flops may
 therefore be clocked at most 19.0 ps (strip) and 18.2 ps (ECO strip),
 plus the least wire delay, later than the strip's mean core arrival. A
 chip that times the hand-off constraints in OpenSTA reads the same
@@ -542,9 +542,9 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
   Markers of the rules that the kit's own blocks also break were not
   judged. The kit has no LVS deck, so the GDS of both levels was traced
   from metal to the cells' pins, with no device extracted.
-* Release 1.2 laid out the clock trees and hold repair again, and its
-  runs compared the flow's extraction with sign-off's on one MAC path
-  alone (run 88). The figures of the whole comparison in section 10.3 are
+* Release 1.2 laid out the clock trees and hold repair again. On its
+  strip the flow's extraction was compared with sign-off's on one MAC
+  path alone (run 100). The figures of the whole comparison in section 10.3 are
   release 1.0's and are not measurements of the layouts of release 1.2.
 * No item failed in the sign-off runs 79 to 81 and the own checks of run
   82 of release 1.2, nor in its release run (runs 83 to 86). No item
@@ -1000,6 +1000,6 @@ release: release 1.0 (runs 34, 36 and 37) and, for the ECO strip, release
 The MAC outputs now hold by 29.1 ps beyond the MAC's 40 ps at FF, against
 25.3 ps in release 1.0, and by 28.4 ps at the ECO strip. Measured from the
 mean core arrival, the allowance of section 4 for the MAC's flops is
-19.0 ps at the strip and 18.2 ps at the ECO strip (run 88). Port budgets count from the
+19.0 ps at the strip and 18.2 ps at the ECO strip (run 100). Port budgets count from the
 mean clock arrivals at the registers, which the hand-off constraints of
 release 1.2 carry, so a chip must take those constraints with the views.

@@ -39,13 +39,14 @@ gives the output of each release run. The releases are listed below.
                    hops ordered on the clock tree and a                183.8 min    for byte
                    hold margin of 5 ps, the 1.1 ECO applied
                    to the new strip
-   1.2.1   874b767 records brought up to date, no RTL,       79 to 81  90 to 93,    those of runs 79 to 81, byte
-                   constraint or layout change                         145.5 min    for byte
+   1.2.1   (this)  records brought up to date, no RTL,       79 to 81  95 to 98,    those of runs 79 to 81, byte
+                   constraint or layout change                         82.1 min     for byte
    ======= ======= ========================================= ========= ============ ==============================
 
 Every release run ended with status 0 and SIGNOFF PASS at each
 configuration. Run times are at the Makefile's pinned eight threads. The
-release 1.2 run shared the machine with other runs for part of its time.
+release 1.2 run shared the machine with other runs for part of its time,
+and the release 1.2.1 run had it alone but for light scripts.
 Commit 5a0753f builds only in one ``make signoff`` from an empty
 ``build/``, because its ECO sources are removed as intermediate files and
 it has no rule for the strip's final netlist. Release 1.2 mended both.
@@ -53,8 +54,8 @@ it has no rule for the strip's final netlist. Release 1.2 mended both.
 2. Release 1.2.1
 ================
 
-Release 1.2.1 is commit 874b767. It brings the documents and records up to date with release
-1.2 and changes no RTL, constraint, flow setting, sign-off configuration,
+Release 1.2.1 is the commit that holds this record. It brings the documents and records up to
+date with release 1.2 and changes no RTL, constraint, flow setting, sign-off configuration,
 testbench or test case. Its changes are listed below.
 
 * The README is short again, and the history of the releases is kept
@@ -63,24 +64,24 @@ testbench or test case. Its changes are listed below.
   release 1.2, and every figure names its release and run.
 * The band area beside the SRAMs and the north and south pin pitches were
   measured on the release 1.2 layouts (Run record: release 1.2 layout
-  measures, run 89).
+  measures, run 99).
 * The flow's estimate of MAC port hold was traced term by term. It lies
   18.8 ps under sign-off's because the router takes the budget's
   reference pin at its late arrival and sign-off at its early one. The
   integration datasheet now counts the MAC allowance from the mean core
   arrival, 19.0 ps at the strip (Run record: MAC port hold estimate,
-  run 88).
+  run 100).
 * CI was timed on a fresh clone with no other run on the machine:
   16.6 minutes against the aim of 20 (Run record: CI time, run 87).
 
 Two files that ``make signoff`` reads changed after commit 9294feb: a
 comment in the scan order script and the report target of the MAC hold
-estimate. A fresh clone of commit 0e17471, which holds both, ran the
+estimate. A fresh clone of commit 9090a4d, which holds both, ran the
 release command, rebuilt the three configurations byte for byte as runs
 79 to 81 and passed sign-off at each with the release bars, with every
-own check (runs 90 to 93, 145.5 minutes, Run record: releases). The
-commits after 0e17471 change documents and one measuring script, which
-neither ``make signoff`` nor ``make ci`` reads.
+own check (runs 95 to 98, 82.1 minutes, Run record: releases). The
+commits after 9090a4d change documents and records only, which neither
+``make signoff`` nor ``make ci`` reads.
 
 Release 1.2.1 carries open what the README lists: the MAC delay cells
 over their planned share within budget, the 330 hold cells on MAC paths

@@ -588,7 +588,7 @@ slice of the output bus, with the pin edge facing the slice's logic. The
 decoder takes the band's centre between slices 6 and 7, and the slices spread
 to either side. The slice input registers sit against the SRAM pin edge. The
 output registers sit in rows against the north edge under their pins, in the
-5 um left above the SRAMs (4.65 um on the layout, run 89).
+5 um left above the SRAMs (4.65 um on the layout, run 99).
 
 8.3 Pins
 --------
@@ -738,9 +738,9 @@ section 13.
                                                                                              80,436 placed (79, 80)
    SRAM row, 13 x 8.36 um                                                    108.7 um        108.7 um (4)
    slice pitch, 420 um x 64 / 800                                            33.6 um         33.1 um (4)
-   band area left beside the SRAMs, 413.2 x 33.2 um less 13 x 8.36 x 28 um   10,675 um2      11,126 um2 (89)
-   north pin pitch, 1,608 pins over the 413.2 um outline                     0.257 um        0.256 um, 1,608 pins (89)
-   south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (89)
+   band area left beside the SRAMs, 413.2 x 33.2 um less 13 x 8.36 x 28 um   10,675 um2      11,126 um2 (99)
+   north pin pitch, 1,608 pins over the 413.2 um outline                     0.257 um        0.256 um, 1,608 pins (99)
+   south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (99)
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
    release loop slack (6.4)                                                  31 ps           195.7 ps flat (82)
@@ -768,12 +768,14 @@ hold-buffer report gives them. Placed counts leave out taps and fillers.
 
 The band is measured as the full width of the die above the partition row,
 413.208 x 34.290 um from the row's top at 48.330 um to the north edge, less
-the 13 SRAMs of 8.36 x 28 um. A pin pitch is measured as the span between
+the 13 SRAMs of 8.36 x 28 um. Its height holds the band's 33.21 um of
+rows, the lane gap of 0.54 um below them and the core margin of 0.54 um
+above them. A pin pitch is measured as the span between
 the centres of the outermost pins of an edge, divided by the number of gaps
 between them. The 1,608 north pins span 411.888 um, and no two centres lie
 closer than 0.192 um. The 226 south pins of each partition span 97.200 um
 at an even 0.432 um, on the partition's own edge and under each of the four
-partitions at the edge of the strip (run 89).
+partitions at the edge of the strip (run 99).
 
 12. Verification plan
 =====================
@@ -873,7 +875,7 @@ skew that the buffers hold, so only a new testbench run could measure
 them. The testbench is locked, and a changed one lies
 outside release 1.2.1, which changes records only, so both rows stay open.
 The band area beside the SRAMs and the north and south pin pitches, open
-until now, were measured on the final layouts of release 1.2 (run 89).
+until now, were measured on the final layouts of release 1.2 (run 99).
 
 The SRAM margins of 7.3 were measured as path slack with the duty-cycle
 allowance counted (Run record: half-cycle paths of the SRAMs, and run 82
@@ -894,7 +896,7 @@ Release 1.2 leaves these open as well:
   5 ps margin. Of them, 330 lie on paths to the MAC ports, where the flow's
   estimate of hold lies about 17 ps under sign-off's, because the router
   takes the MAC budget's reference pin at its late arrival and sign-off at
-  its early one (Run record: MAC port hold estimate, run 88).
+  its early one (Run record: MAC port hold estimate, run 100).
 * Two control mutants of the partition (``core_data_marker`` held at 1)
   survive, because no port of the strip can show them. Only a testbench of
   the partition alone could catch them.

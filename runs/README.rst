@@ -104,13 +104,12 @@ something is in the file named in its row.
    85  fec_rx_eco        release  9294feb   +145.0   0        +7.8     0        0     3,517        release.rst
    86  all               checks   9294feb   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
    87  all               ci       a37c857   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
-   88  fec_rx            mac hold 0e17471   n/a      n/a      +10.7    n/a      n/a   n/a          mac_hold.rst
-   89  all               measures c831398   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
-   90  fec_lane          release  0e17471   +83.4    0        +7.8     0        0     2,526        release.rst
-   91  fec_rx            release  0e17471   +155.5   0        +9.1     0        0     3,394        release.rst
-   92  fec_rx_eco        release  0e17471   +145.0   0        +7.8     0        0     3,517        release.rst
-   93  all               checks   0e17471   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
-   94  all               ci       29dd068   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
+   95  fec_lane          release  9090a4d   +83.4    0        +7.8     0        0     2,526        release.rst
+   96  fec_rx            release  9090a4d   +155.5   0        +9.1     0        0     3,394        release.rst
+   97  fec_rx_eco        release  9090a4d   +145.0   0        +7.8     0        0     3,517        release.rst
+   98  all               checks   9090a4d   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
+   99  all               measures 9090a4d   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
+   100 fec_rx            mac hold 9090a4d   n/a      n/a      +10.7    n/a      n/a   n/a          mac_hold.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -125,15 +124,16 @@ changes that were committed after it.
 
 The release runs from a clean checkout are 38 to 40 (release 1.0, commit
 3d4017c), 50 to 52 (release 1.0.1, commit 43194a9), 64 to 67 (release
-1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb) and 90 to
-93 (release 1.2.1, built from commit 0e17471).
+1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb) and 95 to
+98 (release 1.2.1, built from commit 9090a4d).
 
-Runs 87 and 94 timed CI on fresh clones with no other run on the
-machine. Run 88
-reads the worst MAC port of the release 1.2 strip as the flow's final
-stage does, which gives its hold of +10.7 ps at FF, and in sign-off's own
-extraction, which gives +29.4 ps on the same port. Run 89 measures the
-outline and counts the cells of the release 1.2 final layouts.
+Run 87 timed CI on a fresh clone with no other run on the machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
+flow's final stage does, which gives its hold of +10.7 ps at FF, and in
+sign-off's own extraction, which gives +29.4 ps on the same port. Run 99
+measures the outline and counts the cells of the release 1.2 final
+layouts. Ids 88 to 94 were given to runs at commits that never reached
+the repository. They have no rows, and the same runs were made again as
+runs 95 to 100 at the commits given.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks

@@ -54,11 +54,3 @@ the layout checks wait for them. The longest chain is the patched copy's
 model check and its function check, which end at 992 s. The function
 checks run their own simulations in parallel, so the machine was loaded
 beyond its 15 cores for part of the run.
-
-2. Release 1.2.1
-================
-
-Run 94 ran ``.ci/run`` the same way on a fresh clone of commit 29dd068,
-the release 1.2.1 records, with no other run on the machine. It ended
-with status 0 after 894 s (14.9 minutes). The checks were not timed one
-by one in that run.

@@ -100,7 +100,7 @@ about 17 ps under sign-off's (+8.1 ps against +25.3 ps on the layout of
 release 1.0, +10.7 ps against +29.1 ps on the new one), so an aim of 10 ps
 at the strip also buffers some MAC paths that sign-off would have passed.
 Those cells are the 330 of the report's output line. The Run record: MAC
-port hold estimate gives the cause (run 88).
+port hold estimate gives the cause (run 100).
 
 4. The release 1.1 ECO on the new strip
 =======================================
@@ -310,7 +310,7 @@ time and now run side by side.
   because the flow's estimate of MAC port hold lies about 17 ps under
   sign-off's. The cause was traced after the release: the router takes the
   MAC budget's reference pin at its late arrival, and sign-off at its early
-  one (Run record: MAC port hold estimate, run 88).
+  one (Run record: MAC port hold estimate, run 100).
 * The skew figures at the tree are the router's report, which counts clock
   gates, not the registers' skew. The registers' skew was measured only
   after routing (run 82).

@@ -9,11 +9,12 @@ Run record: release 1.2 layout measures
 1. Run
 ======
 
-Run 89 measured the final layouts of release 1.2, the DEFs of runs 79
-(``fec_lane``, md5 6f12bdc2), 80 (``fec_rx``, md5 84a3676b) and 81 (ECO
-strip, md5 9a214d77), for the rows of the specification's sizes and
-margins that had not been measured. Two scripts read the DEFs with the
-kit's LEF, at commit c831398:
+Run 99 measured the final layouts of release 1.2 for the rows of the
+specification's sizes and margins that had not been measured. It read the
+DEFs of the release 1.2.1 run, runs 95 (``fec_lane``, md5 6f12bdc2), 96
+(``fec_rx``, md5 84a3676b) and 97 (ECO strip, md5 9a214d77), which are
+byte for byte those of runs 79 to 81. Two scripts read the DEFs with the
+kit's LEF, at commit 9090a4d:
 
 .. code-block:: text
 
@@ -53,8 +54,13 @@ the script's output.
    ============================= =============== ==================================
 
 The band so taken is 34.29 um high, against the band height of 33.21 um
-that the floorplan script sets, and the 1.08 um between them was not
-traced. A copy of the partition's DEF with its PINS section removed stops
+that the floorplan script sets and reports (``band_um`` in the strip's
+floorplan log). The 1.08 um between them are the lane gap of 0.54 um
+between the partition row and the band's first row, and the core margin of
+0.54 um above the band's last row, both of which the measure from the row's top to the die's top
+takes in. The SRAMs and the logic rows of the band use the 33.21 um.
+
+A copy of the partition's DEF with its PINS section removed stops
 the script with ``FAIL outline_measures: no PINS section`` and status 1.
 
 3. Cell counts

@@ -18,12 +18,14 @@ port of the release 1.2 strip at +10.7 ps of hold, where sign-off reads
 against +25.3 ps). Hold repair aims at 10 ps in the strip's final stage,
 so the flow buffered paths that sign-off would have passed.
 
-``make mac-hold-terms`` (run 88, at commit 2a2cec9) reads the final
-layouts of runs 80 and 81 in five sessions, times the flow's worst MAC
+``make mac-hold-terms`` (run 100, at commit 9090a4d) reads the final
+layouts of the release 1.2.1 run in five sessions: the strip's and the ECO
+strip's of runs 96 and 97, which are byte for byte those of runs 80 and
+81, with the extraction of those sign-off runs. It times the flow's worst MAC
 port (``mac_chk_data[614]``) in each, and reports its reference pin's
 early and late arrival. The sessions are listed below.
 
-.. table:: sessions of run 88
+.. table:: sessions of run 100
 
    ============ ======== ================ ============================ ===============
    session      timer    corners loaded   parasitics                   port slack (ps)
@@ -34,13 +36,13 @@ early and late arrival. The sessions are listed below.
                                           constraints read after it
    fast         router   fast             the flow's extraction        +12.17
    signoff      OpenSTA  fast             sign-off's FF extraction     +29.44
-                                          (run 80)
+                                          (run 96)
    signoff_eco  OpenSTA  fast             sign-off's FF extraction     +38.90, least
-                                          (run 81)                     +28.44
+                                          (run 97)                     +28.44
    ============ ======== ================ ============================ ===============
 
 The ``final`` session gives the flow's figure, and ``signoff`` gives
-sign-off's, with the least MAC port at +29.09 ps as in run 80.
+sign-off's, with the least MAC port at +29.09 ps as in runs 80 and 96.
 
 2. Terms
 ========
@@ -146,7 +148,7 @@ while the port's slack stayed at the strip's aim of 10 ps, each cell's
 delay counted from its input pin to the next cell's. The estimate leaves
 out the change of load when a cell goes. It is given below.
 
-.. table:: hold cells on MAC paths, run 88
+.. table:: hold cells on MAC paths, run 100
 
    ============ ============= ============= ============ ===================
    level        hold cells on removable at  area (um2)   share of cell area

@@ -6,15 +6,15 @@
 Run record: releases
 ====================
 
-1. Release 1.2.1 (runs 90 to 93)
+1. Release 1.2.1 (runs 95 to 98)
 ================================
 
-Release 1.2.1 is commit 874b767. It brings the documents and records up
+Release 1.2.1 is the commit that holds this record. It brings the documents and records up
 to date with release 1.2. Two files that ``make signoff`` reads changed after commit 9294feb:
 ``flow/scan/reorder.tcl``, whose comments describe the order the clock
 tree stage keeps, and ``scripts/checks.mk``, which gained the report
 target ``mac-hold-terms`` with its script ``scripts/mac_hold_terms.tcl``.
-A fresh clone of commit 0e17471, which holds both, with an empty
+A fresh clone of commit 9090a4d, which holds both, with an empty
 ``build/`` and the locked limits beside it, therefore ran
 
 .. code-block:: text
@@ -23,11 +23,12 @@ A fresh clone of commit 0e17471, which holds both, with an empty
 
 at the Makefile's pinned eight threads, with only light scripts beside
 it. That built the partition and the strip from synthesis to GDS and the ECO
-after them, signed off each with the release bars (run 90 for
-``fec_lane``, run 91 for ``fec_rx``, run 92 for the ECO strip), and ran
+after them, signed off each with the release bars (run 95 for
+``fec_lane``, run 96 for ``fec_rx``, run 97 for the ECO strip), and ran
 the project's own checks, the shift of every chain, the hand-off views of
-all three and their timing alone (run 93). The whole command took 145.5
-minutes (8,731 s) and ended with status 0.
+all three and their timing alone (run 98). The whole command took 82.1
+minutes (4,924 s) and ended with status 0. Its result lines, without the
+sign-off command's per-check lines, are given below.
 
 .. code-block:: text
 
@@ -83,18 +84,20 @@ cell area and IR drop in the three sign-off reports equal those of runs
 79 to 81, and flat timing gave +116.7 ps of setup and +7.8 ps of hold as
 in run 82.
 
-The files changed after commit 0e17471 are the documents (README.rst,
-the files in doc/ and runs/ and tools/README.rst) and
-``scripts/outline_measures.py``, which only its own command runs
-(Run record: release 1.2 layout measures). A search of the Makefile, its
-includes, .ci/run, the sign-off configurations and every script under
-scripts/, flow/ and tools/ found none of these file names, and the rule
-database that ``make -pn signoff ci`` printed on a fresh clone lists none
-of them. That dry run stopped at the stamp of a generated report, which an
-empty build folder lacks, after the database was printed. CI takes only
-its test command, ``make ci``, from the README, and that is unchanged. The
-layouts and sign-off runs of release 1.2 therefore stand for release 1.2.1
-as well as its own release run.
+The files changed after commit 9090a4d are the documents and records
+(README.rst, the files in doc/ and runs/ and tools/README.rst). A search
+of the Makefile, its includes, .ci/run, the sign-off configurations and
+every script under scripts/, flow/ and tools/ found none of these file
+names, and the rule database that ``make -pn signoff ci`` printed on a
+fresh clone lists none of them. CI takes only its test command, ``make
+ci``, from the README, and that is unchanged. The layouts and sign-off
+runs of release 1.2 therefore stand for release 1.2.1 as well as its own
+release run.
+
+The same command had first been run as runs 90 to 93, at a commit with
+the same build files that never reached the repository. It gave the same
+result lines and the same DEFs in 145.5 minutes. Those runs are not
+counted, and the difference in time was not traced.
 
 The release carries the weaknesses that the README lists.
 
