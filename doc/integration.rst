@@ -543,9 +543,10 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
   judged. The kit has no LVS deck, so the GDS of both levels was traced
   from metal to the cells' pins, with no device extracted.
 * Release 1.2 laid out the clock trees and hold repair again. On its
-  strip the flow's extraction was compared with sign-off's on one MAC
-  path alone (run 100). The figures of the whole comparison in section 10.3 are
-  release 1.0's and are not measurements of the layouts of release 1.2.
+  layouts the flow's extraction was compared with sign-off's in total
+  capacitance and resistance (run 102) and on one MAC path (run 100). The
+  slack differences of section 10.3 are release 1.0's and were not
+  measured on the layouts of release 1.2.
 * No item failed in the sign-off runs 79 to 81 and the own checks of run
   82 of release 1.2, nor in its release run (runs 83 to 86). No item
   failed in runs 34, 36 and 37 of release 1.0.
@@ -717,10 +718,13 @@ final layout, copied from the sign-off run of the level once its report
 shows that it read the same final DEF and that its parasitics check
 passed. A chip analysis on these files therefore times each level as it
 was signed off. The flow's own extraction, on which the flow and the
-timing models work, is not handed off. On the layouts of release 1.0
-(run 44) it carried about 6% (strip) to 10% (partition) more capacitance
-and about 2% less resistance than sign-off's, and read up to 8.4 ps less
-setup and up to 1.6 ps more hold.
+timing models work, is not handed off. On the layouts of release 1.2
+(run 102) it carries 10.0% more capacitance than sign-off's in the
+partition and 5.6% more at the strip (5.8% at the ECO strip), with 1.4 to
+1.8% less resistance, as on those of release 1.0 (run 44). On release
+1.0's layouts it read up to 8.4 ps less setup and up to 1.6 ps more hold
+(run 44). The slacks were not timed on the flow's extraction of release
+1.2.
 
 The ASAP7 kit has one set of extraction rules, which holds a single model,
 and has no per-corner rules. The three files of a level are identical byte

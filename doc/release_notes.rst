@@ -71,8 +71,12 @@ testbench or test case. Its changes are listed below.
   integration datasheet now counts the MAC allowance from the mean core
   arrival, 19.0 ps at the strip (Run record: MAC port hold estimate,
   run 100).
-* CI was timed on a fresh clone with no other run on the machine:
-  16.6 minutes against the aim of 20 (Run record: CI time, run 87).
+* CI was timed on fresh clones with no other run on the machine: 16.6
+  and 9.2 minutes against the aim of 20 (Run record: CI time, runs 87
+  and 101).
+* The flow's extraction was set beside sign-off's on the release 1.2
+  layouts: 10.0% more capacitance in the partition and 5.6% at the strip,
+  as in release 1.0 (Run record: release 1.2 layout measures, run 102).
 
 Two files that ``make signoff`` reads changed after commit 9294feb: a
 comment in the scan order script and the report target of the MAC hold
@@ -80,8 +84,8 @@ estimate. A fresh clone of commit 9090a4d, which holds both, ran the
 release command, rebuilt the three configurations byte for byte as runs
 79 to 81 and passed sign-off at each with the release bars, with every
 own check (runs 95 to 98, 82.1 minutes, Run record: releases). The
-commits after 9090a4d change documents and records only, which neither
-``make signoff`` nor ``make ci`` reads.
+commits after 9090a4d change documents, records and a measuring script
+run by hand, which neither ``make signoff`` nor ``make ci`` reads.
 
 Release 1.2.1 carries open what the README lists: the MAC delay cells
 over their planned share within budget, the 330 hold cells on MAC paths

@@ -110,6 +110,8 @@ something is in the file named in its row.
    98  all               checks   9090a4d   +116.7   0        +7.8     n/a      n/a   n/a          release.rst
    99  all               measures 9090a4d   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
    100 fec_rx            mac hold 9090a4d   n/a      n/a      +10.7    n/a      n/a   n/a          mac_hold.rst
+   101 all               ci       28a8f68   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
+   102 all               measures 4bd67ef   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -127,11 +129,13 @@ The release runs from a clean checkout are 38 to 40 (release 1.0, commit
 1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb) and 95 to
 98 (release 1.2.1, built from commit 9090a4d).
 
-Run 87 timed CI on a fresh clone with no other run on the machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
+Runs 87 and 101 timed CI on fresh clones with no other run on the
+machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
 flow's final stage does, which gives its hold of +10.7 ps at FF, and in
 sign-off's own extraction, which gives +29.4 ps on the same port. Run 99
 measures the outline and counts the cells of the release 1.2 final
-layouts. Ids 88 to 94 were given to runs at commits that never reached
+layouts, and run 102 sets the flow's extraction of them beside
+sign-off's. Ids 88 to 94 were given to runs at commits that never reached
 the repository. They have no rows, and the same runs were made again as
 runs 95 to 100 at the commits given.
 

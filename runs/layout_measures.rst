@@ -82,7 +82,44 @@ given below.
 The partition's and the strip's counts equal the placed cells that the
 sign-off reports of runs 79 and 80 give.
 
-4. Not measured
+4. Extraction totals
+====================
+
+Run 102, at commit 4bd67ef, set the flow's extraction of each final
+layout beside sign-off's FF extraction of the same layout, from the
+release 1.2.1 run (runs 95 to 97):
+
+.. code-block:: text
+
+   python3 scripts/spef_totals.py --name LEVEL build/LEVEL/final.spef \
+     build/signoff/LEVEL/parasitics/FF.spef
+
+Both files of each level hold the same nets. The script's lines are given
+below.
+
+.. code-block:: text
+
+   fec_lane: nets flow 14868, sign-off 14868, both 14868
+   fec_lane: capacitance flow 23.559 pF, sign-off 21.409 pF, flow +10.0%
+   fec_lane: resistance flow 5910.6 kohm, sign-off 6020.0 kohm, flow -1.8%
+   fec_rx: nets flow 25292, sign-off 25292, both 25292
+   fec_rx: capacitance flow 58.632 pF, sign-off 55.542 pF, flow +5.6%
+   fec_rx: resistance flow 10341.7 kohm, sign-off 10487.1 kohm, flow -1.4%
+   eco: nets flow 26153, sign-off 26153, both 26153
+   eco: capacitance flow 62.098 pF, sign-off 58.718 pF, flow +5.8%
+   eco: resistance flow 10900.5 kohm, sign-off 11057.4 kohm, flow -1.4%
+
+The flow's extraction carries 10.0% more capacitance than sign-off's in
+the partition and 5.6% and 5.8% more at the strip and the ECO strip, with
+1.4 to 1.8% less resistance. Release 1.0 gave 9.8% and 5.7% more
+capacitance and 1.4 to 1.9% less resistance (Run record: hand-off views
+timed on their own, run 44). Slacks were not timed on the flow's
+extraction in this run. A copy of the partition's flow SPEF without its
+``*C_UNIT`` line stops the script with ``FAIL spef_totals bad: ... net
+before *C_UNIT and *R_UNIT`` and status 1, and a copy with one resistor
+line cut short with ``resistor line not read``.
+
+5. Not measured
 ===============
 
 The elastic buffer's need against its depth and the lane skew that it

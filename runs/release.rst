@@ -85,7 +85,8 @@ cell area and IR drop in the three sign-off reports equal those of runs
 in run 82.
 
 The files changed after commit 9090a4d are the documents and records
-(README.rst, the files in doc/ and runs/ and tools/README.rst). A search
+(README.rst, the files in doc/ and runs/) and ``scripts/spef_totals.py``,
+which only its own command runs. A search
 of the Makefile, its includes, .ci/run, the sign-off configurations and
 every script under scripts/, flow/ and tools/ found none of these file
 names, and the rule database that ``make -pn signoff ci`` printed on a
