@@ -92,7 +92,8 @@ over their planned share within budget, the 330 hold cells on MAC paths
 that sign-off's reading would not need (the margin they keep against the
 mean arrival is about 19 ps), the longer chains and the derates written
 into the order script, the patch script's support rule, two control
-mutants of the partition, the lane counters' wrap, the length of RESET
+mutants of the partition, three mutants that survive on an argument
+rather than a test, the lane counters' wrap, the length of RESET
 answers after a reset, the locked testbench's failures at 800 ps, the
 hand-off reference pins taken on the router's extraction, the chip's
 requirements behind the exceptions inside one clock, and the elastic
