@@ -39,7 +39,7 @@ gives the output of each release run. The releases are listed below.
                    hops ordered on the clock tree and a                183.8 min    for byte
                    hold margin of 5 ps, the 1.1 ECO applied
                    to the new strip
-   1.2.1   (this)  records brought up to date, no RTL,       79 to 81  95 to 98,    those of runs 79 to 81, byte
+   1.2.1   5072162 records brought up to date, no RTL,       79 to 81  95 to 98,    those of runs 79 to 81, byte
                    constraint or layout change                         82.1 min     for byte
    ======= ======= ========================================= ========= ============ ==============================
 
@@ -54,7 +54,8 @@ it has no rule for the strip's final netlist. Release 1.2 mended both.
 2. Release 1.2.1
 ================
 
-Release 1.2.1 is the commit that holds this record. It brings the documents and records up to
+Release 1.2.1 is commit 5072162. The commit after it only writes that
+name into the README, these notes and the run record of releases. It brings the documents and records up to
 date with release 1.2 and changes no RTL, constraint, flow setting, sign-off configuration,
 testbench or test case. Its changes are listed below.
 

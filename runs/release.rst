@@ -9,7 +9,8 @@ Run record: releases
 1. Release 1.2.1 (runs 95 to 98)
 ================================
 
-Release 1.2.1 is the commit that holds this record. It brings the documents and records up
+Release 1.2.1 is commit 5072162. The commit after it only writes that
+name into the records. It brings the documents and records up
 to date with release 1.2. Two files that ``make signoff`` reads changed after commit 9294feb:
 ``flow/scan/reorder.tcl``, whose comments describe the order the clock
 tree stage keeps, and ``scripts/checks.mk``, which gained the report
