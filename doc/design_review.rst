@@ -219,9 +219,11 @@ The cases of the second review are listed below. All six are fixed.
      - high
      - Deskew has no way out when the lanes lock on different markers, or
        when one lane loses lock while the others hold marker heads.
-     - A held marker head is discarded when its buffer reaches 9 words. Loss
-       of lock or an overflow in any lane sends the top back to hunting,
-       which flushes all four lanes.
+     - While every lane is up, a held marker head is discarded when its
+       lane shows 9 words. Loss of lock or an overflow in any lane sends the
+       top back to hunting. While a lane is down, the other lanes hold their
+       marker heads, overflow and drop words up to their next marker, and
+       the deskew runs again on the marker at which that lane relocks.
      - Bench runs skew_over, relock, and lane_reset, in which the reset lane
        locks on a later marker than the others.
      - Runs 34 and 36, bench: skew_over, relock and lane_reset pass.

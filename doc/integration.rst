@@ -156,7 +156,10 @@ at SS, and the eastern strip's clock may lag the western one's by at most
 112.8 ps at FF (108.5 ps on the slacks of release 1.0, run 36).
 
 A strip whose ring is in reset ignores ``ring_in`` and holds
-``ring_out_valid`` low, which cuts the ring for every strip east of it.
+``ring_out_valid`` low from the first rising ``ring_clk`` edge after
+``ring_rst_n`` falls, which cuts the ring for every strip east of it. A
+message on ``ring_out`` when the reset falls is still taken by the next
+strip at that edge.
 
 4. Clocks
 =========
@@ -178,7 +181,7 @@ arrival of its clock at the strip's registers.
    ``ring_clk``  west         5 ns    10 ns    reach every strip on one ring with the same arrival
    ============= ============ ======= ======== ==========================================================
 
-In ``shift`` one tester clock drives all seven clock pins, and the strip is
+In ``shift`` one tester clock drives all six clock pins, and the strip is
 timed with their edges coinciding at the pins.
 
 The SRAMs write on the falling edge of ``core_clk``, and their read enable
@@ -408,10 +411,16 @@ so is the strip's total.
 7. Resets
 =========
 
-The strip has one active-low reset a domain. Each asserts at once, may be
-asserted alone and at any time, with or without its clock, and is released
-through a two-stage reset synchronizer and one distribution register in its
-domain. The release needs the domain's clock.
+The strip has one active-low reset a domain. Each asserts its domain's reset
+synchronizer and distribution register at once, and may be asserted alone
+and at any time, with or without its clock. The outputs of a domain are
+registers, so a reset reaches them at the first rising edge of the domain's
+clock after the reset pin falls, and with the clock stopped they hold their
+values until its first edge. A MAC beat on the ports when ``core_rst_n``
+falls is still taken by the MAC at that edge, so a codeword may lack its
+second beat. Each reset is released through a two-stage reset synchronizer
+and the distribution register in its domain, and the release needs the
+domain's clock.
 
 .. table:: resets of fec_rx
 
@@ -513,7 +522,7 @@ every hop met setup and hold, with the least hold slack
 4,945.1 ps, on the lane-to-core hops of ``u_lane0`` at the strip flat, and
 the least setup slack 791.5 ps, on the top's core-to-ring hops.
 
-In shift, ``test_mode`` and ``scan_enable`` are high, all seven clock pins
+In shift, ``test_mode`` and ``scan_enable`` are high, all six clock pins
 take one 100 MHz tester clock, and the tester holds every reset pin high
 (section 7). The tester
 must drive ``scan_in`` within 2.5 ns after the clock edge and sample

@@ -18,7 +18,9 @@ the ports of both levels is defined here.
 
 The behaviour is that of the RTL frozen for release 1.0. Release 1.1 adds
 the top node's lane counters (section 6.4), and release 1.2 changes no RTL,
-port or pin, so everything below holds for release 1.2 as written.
+port or pin. The lane nodes' ``CONTROL`` handshake (6.4) and the lane
+resets that assert without a clock edge (6.2, section 7) belong to the RTL
+after release 1.2.
 
 2. Code and data layout
 =======================
@@ -115,7 +117,8 @@ appears on ``mac_spec_data`` three core cycles later, with
 consecutive cycles, the second with ``mac_spec_last`` high. The data is the
 received beat, uncorrected. Codewords follow each other back to back, so the
 stream has gaps only at lane markers, while the receiver deskews, and while
-the lanes deliver more slowly than the core reads.
+the lanes deliver more slowly than the core reads. A marker costs at most one
+cycle, and a slower lane one cycle for each word that it falls behind.
 
 4.2 Checked stream
 ------------------
@@ -174,13 +177,21 @@ the elastic buffer read register (edge 0).
 Each lane hunts for the marker at every bit offset, comparing the marker's
 first 40 bits with the stream at all 200 offsets and then the whole word. The
 first marker found sets the offset. The lane locks when the next marker
-follows 2049 words later at the same offset. While locked, the marker is
-checked at each expected place, and ``CONTROL.miss_limit`` consecutive misses
-drop the lock (a value of 0 acts as 1). ``CONTROL.hunt_hold`` keeps the lane
-hunting. Only data words of a locked lane are written to the elastic buffer,
-starting with the first word after the locking marker. Each word carries two
-tags: ``first`` on the first word of each codeword, and ``marker`` on the
-first word after each marker.
+follows 2049 words later at the same offset. Only data words of a locked lane
+are written to the elastic buffer, starting with the first word after the
+locking marker. Each word carries two tags: ``first`` on the first word of
+each codeword, and ``marker`` on the first word after each marker.
+
+While locked, the marker is checked at each expected place, and a marker
+place that differs from the marker in any of its 200 bits is a miss.
+``CONTROL.miss_limit`` consecutive misses drop the lock (a value of 0 acts
+as 1), and each lock lost is counted in ``LOCK_LOSSES``. The limit is
+compared at each marker place that misses, so a limit lowered below the
+misses already counted acts at the next miss, and a clean marker clears the
+count. The lane hunts from the next marker on, so it relocks two lane
+periods after the miss that dropped the lock. Setting ``CONTROL.hunt_hold``
+drops a lock, counted in ``LOCK_LOSSES``, and keeps the lane hunting until
+it is cleared.
 
 5.2 Elastic buffer
 ------------------
@@ -196,17 +207,32 @@ codeword that has lost a word.
 ----------------------
 
 The top releases codewords in lockstep from all four lanes. After any reset,
-and whenever deskew is lost, it hunts: it discards head words that do not
-carry the ``marker`` tag and holds a head that does. When all four heads carry
-the tag, it runs. A held head whose buffer reaches 9 words is discarded and
+and whenever deskew is lost, it hunts. It discards head words that do not
+carry the ``marker`` tag and holds a head that does, and after an overflow
+it discards every head word of that lane until the buffer has drained. When
+all four heads carry the tag, it runs. While running, a codeword is released
+when every lane shows at least its first word, and the second word is read in
+the next cycle. Deskew is lost, counted in ``DESKEW_LOSSES``, when a lane goes
+down, a lane overflows, or the tags of the four words of a release disagree.
+
+While every lane is up, a held head whose lane shows 9 words is discarded and
 counted in ``DESKEW_TIMEOUTS``, since the lane skew is then beyond what the
-buffer holds. While running, a codeword is released when every lane shows at
-least its first word, and the second word is read in the next cycle. Deskew
-is lost, counted in ``DESKEW_LOSSES``, when a lane goes down, a lane
-overflows, or the tags of the four words of a release disagree. A released
-codeword always completes with both beats. A word read from a lane that went
-down or was flushed meanwhile marks its codeword as cut, and the codeword is
-flagged uncorrectable.
+buffer holds. While a lane is down the other lanes' marker heads are held
+without a timeout, and the top runs again on the marker at which that lane
+relocks. The top discards at most one head word every second cycle, so a
+lane that keeps writing overflows once after a loss of deskew, and once at
+each marker while another lane is down, each time counted in its
+``EB_OVERFLOWS``.
+
+A released codeword always completes with both beats. A word read from a
+lane that went down or was flushed meanwhile marks its codeword as cut, and
+the codeword is flagged uncorrectable. One lane going down cuts at most two
+codewords. Its buffer is cleared from the moment its reset or loss of lock
+reaches the core side, so only the reads at the last core edge before the
+clear and at the first edge after it lose a word. The top sees the lane down
+one edge after the clear starts and releases no codeword after that first
+edge. Releases are at least two cycles apart, so the two reads belong to at
+most two codewords.
 
 6. Register ring
 ================
@@ -230,33 +256,40 @@ high. Its fields are given below.
    51:48   node       target node: 0 to 3 lane 0 to 3, 4 the top
    47:40   address    register address
    39:32   tag        requester's tag, kept in the response
-   31:0    data       write data; in a response, the register's value
+   31:0    data       write data, kept in a write's response, or the value read
    ======= ========== ==================================================================
 
 6.2 Node behaviour
 ------------------
 
 Each node registers every message once, so a message passes a node in one
-ring cycle. A node takes a request whose port and node match its own and
-forwards everything else unchanged. It answers with a response that keeps
-the request's write, port, node, address and tag fields. The response enters
-the ring in the first cycle in which the node has no message to forward. A
-node holds one request at a time, and a request that reaches it while it
-still holds one is forwarded unchanged, so that it leaves the east port as a
-request and the requester can send it again.
+ring cycle. A node registers a message at ring edge E + p, where E is the
+edge at which the west port takes it and p is the node's place from the west
+(0 lane 0, 1 lane 1, 2 the top, 3 lane 2, 4 lane 3). A node takes a request
+whose port and node match its own at that edge and forwards everything else
+unchanged. It answers with a response that keeps the request's write, port,
+node, address and tag fields. The response enters the ring in the first
+cycle in which the node has no message to forward. A node holds one request
+at a time, and a request that reaches it while it still holds one is
+forwarded unchanged, so that it leaves the east port as a request and the
+requester can send it again.
 
 The status field of a response is set as follows. A request to an address
 that is not in the node's map, or a write to a read-only register, gets
-REFUSED and changes nothing. A read of a register of the lane or core domain
-while that domain is in reset gets RESET with data 0, at once and without a
-handshake, and so does one whose domain enters reset before its value is
-taken. ``EB_STATUS`` counts as in reset while either its lane or the core is
-in reset, because the buffer is then cleared as a whole. Registers of the
-ring domain are always accessible. A write response
-carries the value written. A read of a lane or core register takes its value
-through a request and acknowledge handshake. The request crosses at the ring
-edge after the node takes it, and the register is sampled at the third rising
-edge of its own domain's clock after that ring edge.
+REFUSED and changes nothing. A REFUSED response carries data 0 and has the
+latency of a write. A read of a register of the lane or core domain while
+that domain is in reset gets RESET with data 0, at once and without a
+handshake, whether its clock runs or is stopped, and so does one whose
+domain enters reset before its value is taken. ``EB_STATUS`` counts as in
+reset while either its lane or the core is in reset, because the buffer is
+then cleared as a whole. Registers of the ring domain are always accessible.
+The response to an accepted write carries the request's data unchanged, even
+where ``CONTROL`` keeps only some of its bits. A read of a lane or core
+register takes its value through a request and acknowledge handshake. The
+request crosses at the ring edge after the node takes it, and the register
+is sampled at the third rising edge of its own domain's clock after that
+ring edge. For every register of the top, for example, that is the third
+``core_clk`` edge after ring edge E + 3.
 
 The latency of each kind of access on an idle ring is given below, from the
 ``ring_clk`` edge at which the west port takes the request to the edge that
@@ -276,8 +309,10 @@ answering node has a message to forward.
    read answered RESET, its domain held in reset      7
    ================================================== ===========
 
-While the ring domain is in reset, ``ring_in`` is ignored and
-``ring_out_valid`` is low.
+While the ring domain is in reset, ``ring_in`` is ignored.
+``ring_out_valid`` is low from the first rising ``ring_clk`` edge after
+``ring_rst_n`` falls, so a message on ``ring_out`` when it falls is still
+taken by the next strip at that edge.
 
 6.3 Lane node registers
 -----------------------
@@ -288,17 +323,20 @@ and ignore writes.
 
 .. table:: lane node registers
 
-   ======= ================ ====== ====== ======== =====================================================
+   ======= ================ ====== ====== ======== ================================================================
    address name             access domain reset    contents
-   ======= ================ ====== ====== ======== =====================================================
+   ======= ================ ====== ====== ======== ================================================================
    0x00    ``NODE_ID``      RO     ring   n/a      [11:4] ``port_id``, [3:0] node number
-   0x01    ``CONTROL``      RW     ring   0x3      [2:0] ``miss_limit``, [8] ``hunt_hold``
+   0x01    ``CONTROL``      RW     ring   0x3      [2:0] ``miss_limit``, [8] ``hunt_hold``. Setting ``hunt_hold``
+                                                   drops a lock, counted in ``LOCK_LOSSES``, and keeps the lane
+                                                   hunting until it is cleared.
    0x02    ``SCRATCH``      RW     ring   0x0      free for software
    0x03    ``LANE_STATUS``  RO     lane   0x0      [0] locked, [15:8] ``rx_data`` bit where each word starts
    0x04    ``LOCK_LOSSES``  RO     lane   0x0      times the lock was lost
-   0x05    ``EB_OVERFLOWS`` RO     lane   0x0      words dropped at a full buffer
+   0x05    ``EB_OVERFLOWS`` RO     lane   0x0      words that found the buffer full, not counting the words
+                                                   dropped after one up to the next marker
    0x06    ``EB_STATUS``    RO     core   0x0      [3:0] words visible to the core, [4] lane up
-   ======= ================ ====== ====== ======== =====================================================
+   ======= ================ ====== ====== ======== ================================================================
 
 6.4 Top node registers
 ----------------------
@@ -314,7 +352,8 @@ The top node is node 4 and has the registers below.
    0x01    ``CONTROL``                RW     ring   0x0   1.0     [0] ``bypass``: checked data left uncorrected, flags kept
    0x02    ``SCRATCH``                RW     ring   0x0   1.0     free for software
    0x03    ``STATUS``                 RO     core   0x0   1.0     [0] deskewed (running), [7:4] lane up, one bit a lane
-   0x04    ``CODEWORDS``              RO     core   0x0   1.0     codewords decoded
+   0x04    ``CODEWORDS``              RO     core   0x0   1.0     codewords on the checked stream, uncorrectable and cut
+                                                                   ones included
    0x05    ``CORRECTED``              RO     core   0x0   1.0     codewords flagged corrected
    0x06    ``UNCORRECTABLE``          RO     core   0x0   1.0     codewords flagged uncorrectable
    0x07    ``SYMBOL_ERRORS``          RO     core   0x0   1.0     symbols corrected
@@ -333,19 +372,34 @@ Release 1.2 builds the strip both without and with the release 1.1 ECO,
 and only the ECO strip has these registers.
 
 Counters are 32 bits wide, wrap, and are cleared by the core reset. A
-codeword adds to ``SYMBOL_ERRORS`` the symbols that its correction changes,
-one or two, when it is flagged corrected, and nothing when it is flagged
-uncorrectable or needs no correction. ``SYMBOL_ERRORS_LANEk`` adds exactly
-those of the same symbols that lane k carried under the striping of 2.2
-(symbol i on lane i mod 4), so the four lane counters always sum to
-``SYMBOL_ERRORS`` modulo 2^32 when sampled at one ``core_clk`` edge.
-``CONTROL.bypass`` leaves the checked data uncorrected but changes no
-counter, so the lane counters count in bypass exactly as ``SYMBOL_ERRORS``
-does.
+codeword is counted at edge 9 of its last beat (4.3), two cycles before its
+first checked beat. It adds to ``SYMBOL_ERRORS`` the symbols that its
+correction changes, one or two, when it is flagged corrected, and nothing
+when it is flagged uncorrectable or needs no correction.
+``SYMBOL_ERRORS_LANEk`` adds exactly those of the same symbols that lane k
+carried under the striping of 2.2 (symbol i on lane i mod 4), so the four
+lane counters always sum to ``SYMBOL_ERRORS`` modulo 2^32 when sampled at
+one ``core_clk`` edge. ``CONTROL.bypass`` leaves the checked data
+uncorrected but changes no counter, so the lane counters count in bypass
+exactly as ``SYMBOL_ERRORS`` does.
 
-A ``CONTROL`` field takes effect in its destination domain within four cycles
-of that domain. While it changes, each bit may be seen old or new for one
-cycle.
+A node's ``CONTROL`` register takes a write at ring edge E + p + 1 (6.2).
+The top's ``CONTROL.bypass`` is a single bit, which crosses to ``core_clk``
+through a two-stage synchronizer and takes effect within four core cycles of
+that edge.
+
+A lane node's ``CONTROL`` reaches the lane clock whole, at one ``lane_clk``
+edge, so ``miss_limit`` and ``hunt_hold`` are each seen old or new as a
+whole, never bit by bit. The node copies ``CONTROL`` into a held register
+and flips a request each time the previous copy has been acknowledged, so
+copies follow one another continuously. A write is in the next copy, made at
+edge E + p + 1 or, while the previous copy is still crossing, at most three
+ring cycles later (two at the nominal clocks). The lane takes the held copy
+at the one ``lane_clk`` edge at which the synchronized request differs from
+its acknowledge, and uses the new value from the fourth ``lane_clk`` edge
+after the copy's ring edge. A lane reset returns the lane's copy to the
+reset value 0x3 until the next copy arrives, at most about four ring cycles
+after the lane leaves reset.
 
 7. Resets
 =========
@@ -360,37 +414,47 @@ keeps delivering all four lanes while any reset is asserted.
    reset           effect
    =============== =================================================================================================
    ``laneN_rst_n`` Lane N loses lock and its elastic buffer is cleared on both sides. The top loses deskew, finishes
-                   a codeword it has started (flagged uncorrectable if it was cut), and hunts again once lane N
-                   has relocked. The lane node answers lane and core reads of lane N with RESET.
-   ``core_rst_n``  Both MAC streams go invalid at once and the decoder and counters of the core domain are
+                   a codeword it has started (flagged uncorrectable if it was cut, 5.3), hunts meanwhile (5.3)
+                   and runs again on the marker at which lane N relocks. The lane node answers lane and core
+                   reads of lane N with RESET.
+   ``core_rst_n``  Both MAC streams are invalid from the first rising ``core_clk`` edge after ``core_rst_n`` falls,
+                   so a codeword may lack its second beat. The decoder and counters of the core domain are
                    cleared. Every elastic buffer is cleared on both sides, the lanes keep their lock, and the
                    top hunts again after the reset. Core reads get RESET.
-   ``ring_rst_n``  All nodes drop any request they hold and return ``CONTROL`` and ``SCRATCH`` to their reset
-                   values, which then reach the lane and core domains. Data streams are not affected beyond that.
+   ``ring_rst_n``  ``ring_out_valid`` is low from the first rising ``ring_clk`` edge after ``ring_rst_n`` falls
+                   (6.2). All nodes drop any request they hold and return ``CONTROL`` and ``SCRATCH`` to their
+                   reset values, which then reach the lane and core domains. Data streams are not affected
+                   beyond that.
    =============== =================================================================================================
 
 The table below gives the top's ``STATUS`` bits for lane N as a read
 samples them at each rising ``core_clk`` edge after a lane reset. Edge 0 is
-the first one after ``laneN_rst_n`` falls while the top runs, and the edges
-were measured in the lane_reset run of the testbench on the RTL of release
-1.0 (run 26).
+the first one after ``laneN_rst_n`` falls while the top runs. The core side
+of lane N is in reset from the fall itself, so its lane-up bit is cleared at
+edge 0 and the top stops running at edge 1.
 
 .. table:: top STATUS after a lane reset
 
    ============ ==================================== ====================
    core edge    lane-up bit N                        deskewed bit
    ============ ==================================== ====================
-   0 and 1      1                                    1
-   2            0                                    1
-   3 and later  0                                    0
+   0            1                                    1
+   1            0                                    1
+   2 and later  0                                    0
    ============ ==================================== ====================
 
-Each reset input takes effect at once and is released through a reset
-synchronizer and one distribution register. A domain is out of reset from the
-fourth rising edge of its own clock after its reset input rises: a ring
-message or lane word presented at that edge is taken, and one presented
-earlier is ignored. In ``test_mode`` the reset synchronizers pass each reset
-input straight through, so the tester controls every reset.
+Each reset input asserts its domain's reset at once, with or without a clock
+edge, and reaches the domain's outputs at the first rising edge of its
+clock, since every output is a register (section 3). An output keeps its
+value up to that edge, so a MAC beat or ring message on the outputs when a
+reset falls is still taken at that edge, and with the clock stopped the
+outputs hold until its first edge. Each reset is released through a reset
+synchronizer and one distribution register. A domain is out of reset from
+the fourth rising edge of its own clock after its reset input rises. A ring
+message, or a lane word whose first bit is presented at that edge, is taken,
+and one presented earlier is ignored. In ``test_mode`` the reset
+synchronizers pass each reset input straight through, so the tester controls
+every reset.
 
 8. Ports of fec_lane
 ====================
@@ -459,7 +523,8 @@ given below.
    ==================================================== ==============================================================
    case                                                 outcome
    ==================================================== ==============================================================
-   ring write to ``CONTROL`` while its domain uses it   the domain sees the old value until the change arrives (6.4)
+   ring write to ``CONTROL`` while its domain uses it   the domain sees the old value until the new one arrives, each
+                                                        field whole (6.4)
    counter read in the cycle the counter increments     the value is taken at one core or lane edge, and includes every
                                                         increment up to that edge
    read of a lane counter of the top node in the cycle  the value is taken at one core edge, and includes every

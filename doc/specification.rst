@@ -103,8 +103,8 @@ Nothing in ``fec_lane`` depends on the lane number except the tied
    elastic buffer read    core   read pointer, write pointer synchronizer, fill and head status, read
                                  register, ``core_data`` register
    partial syndrome       core   T_0 to T_3 by Horner over the two words of a codeword
-   ring node              ring   lane node registers, synchronizers and handshake to the lane and core
-                                 domains
+   ring node              ring   lane node registers, ``CONTROL`` handshake to the lane domain, read
+                                 handshakes to the lane and core domains
    reset synchronizers    lane,  lane reset in the lane and core domains, core reset in the lane domain
                           core
    ====================== ====== =========================================================================
@@ -382,10 +382,16 @@ and make the total 10.86. Lane 0's eleventh word would then be dropped as an
 overflow at 2.5 ns, and the buffer would hold only about 1.7 ns. The depth is
 set by this function and is never lowered to meet a cell count.
 
-The deskew discards a held marker head when its lane shows 9 words. In the
-worst legal case lane 0 shows at most 5 words to the core before the first
-release, so the timeout fires only when the lanes are skewed beyond what the
-buffer holds, for example when they locked on different markers.
+The deskew discards a held marker head when its lane shows 9 words while
+every lane is up. The core sees the fill about three words late, through the
+two synchronizer stages and the fill register, so a held head's buffer has
+overflowed before the timeout fires. In the worst legal case lane 0 shows at
+most 5 words to the core before the first release, so the timeout fires only
+when the lanes are skewed beyond what the buffer holds, for example when
+they locked on different markers. While a lane is down there is no timeout.
+The other lanes then overflow and drop words up to their next marker, once a
+lane period, and the deskew runs again on the marker at which the lane
+relocks.
 
 One marker word in 2049 leaves the lanes sending data on 2048 of 2049
 cycles, a rate slack of 1/2049 = 488 ppm. This is more than the 200 ppm that
@@ -397,28 +403,30 @@ data arrives at 2048/2049 x 1.0001 = 0.99961 of the core's read rate.
 
 The release loop runs from a lane's status registers to the deskew at the
 band centre and back as ``core_read`` to the read pointer and the read
-register's clock gate of all four lanes, in one core period. Its planned
-budget at the slow corner is given below. The status and ``core_read`` pins
-sit at the middle of each partition's north edge, up to about 170 um of route
-from the deskew.
+register's clock gate of all four lanes, in one core period. The status and
+``core_read`` pins sit at the middle of each partition's north edge, up to
+about 170 um of route from the deskew. The split of the loop that the
+``fec_lane`` constraints use at the slow corner is given below.
 
-.. table:: release loop budget
+.. table:: release loop split
 
    ============================================================= =======
    segment                                                       ps
    ============================================================= =======
-   status register to the ``fec_lane`` output pin                150
-   route to the deskew, decision, route to ``core_read`` pins    400
-   ``core_read`` pin to the read pointer and clock gate, setup   230
-   core clock skew between partitions and top                    100
+   status register to the ``fec_lane`` output pin                200
+   route to the deskew, decision, route to ``core_read`` pins    420
+   ``core_read`` pin to the read pointer and clock gate, setup   291
    setup uncertainty                                             30
-   slack                                                         31
    period                                                        941
    ============================================================= =======
 
-The ``fec_lane`` constraints take the first and third lines as the
-partition's share. The whole loop is checked by flat timing across the
-hierarchy.
+The constraints give the status outputs 710 ps outside the partition and
+``core_read`` an arrival of 620 ps, which leaves the partition 200 ps and
+291 ps. The middle line is the top's, about 180 ps of deskew logic and
+120 ps of wire each way. The split keeps nothing for the 100 ps core clock
+tree offset between the partitions and the top, so that offset is covered
+only by flat timing of the whole loop across the hierarchy, which leaves
+195.7 ps of slack (run 82).
 
 7. Clocks and resets
 ====================
@@ -427,7 +435,7 @@ hierarchy.
 ----------
 
 The clocks are asynchronous to each other in ``func``. In ``shift`` the
-seven clock pins are driven by one tester clock at 100 MHz, and all domains
+six clock pins are driven by one tester clock at 100 MHz, and all domains
 are timed against each other. The clocks are listed below, with insertion
 delays at the slow corner.
 
@@ -508,9 +516,12 @@ Only the following crossings are used:
 * Elastic buffer, lane to core and core to lane: pointers in the one-bit-change
   code through two-stage synchronizers, and words qualified by the
   synchronized write pointer.
-* Ring to lane and ring to core: two-stage synchronizers on quasi-static
-  configuration, and a request and acknowledge handshake for status and
-  counter reads.
+* Ring to lane: ``CONTROL`` through a request and acknowledge handshake
+  that carries a held copy of the register, taken whole at one lane edge.
+* Ring to core: the single ``CONTROL.bypass`` bit through a two-stage
+  synchronizer.
+* Ring to lane and ring to core: status and counter reads through a request
+  and acknowledge handshake.
 * Resets: reset synchronizers in each receiving domain.
 
 In ``shift`` all clocks come from the tester, so these crossings become
@@ -531,23 +542,28 @@ In ``test_mode`` the synchronizers pass each reset input straight through.
 
 Each side of an elastic buffer sees the other side's reset through a reset
 synchronizer on its own side. A lane reset asserts the core side's
-synchronizer at once, so the core side stops using the synchronized write
-pointer before the write pointer returns to zero, and stays in reset until
-the write pointer is stable. A core reset does the same for the write side.
-While either side is in reset the buffer is empty and ``core_lane_up`` is
-low. On leaving reset the read side reloads its read pointer from the
-synchronized write pointer, so the two sides need not leave reset on matching
-edges. The deskew then hunts again before ``mac_spec_valid`` rises.
+synchronizer and its copy of the lane reset at once, so the core side stops
+using the synchronized write pointer before the write pointer returns to
+zero, and stays in reset until the write pointer is stable. A core reset
+does the same for the write side. While either side is in reset the buffer
+is empty and ``core_lane_up`` is low. On leaving reset the read side reloads
+its read pointer from the synchronized write pointer, so the two sides need
+not leave reset on matching edges. The deskew then hunts again before
+``mac_spec_valid`` rises.
 
 A codeword that the deskew has started always completes with both beats. A
 word read from a lane that went down or was flushed meanwhile returns
 ``core_data_ok`` = 0, and the codeword is flagged uncorrectable.
 
 Each ring node holds ring-domain copies of the lane and core reset states,
-taken through reset synchronizers. A read of a domain in reset is answered
-with RESET at once, and a read whose domain enters reset before its value is
-taken is answered the same way. A handshake that a reset cuts must leave no
-request or acknowledge pending once both sides are out of reset.
+taken through two-stage synchronizers. Each copy asserts from the reset
+input with no edge of that domain's clock, because the reset's distribution
+register and the read handshake's flag for a far side in reset both assert
+with the reset synchronizer. A read of a domain in reset is answered with
+RESET at once, whether that domain's clock runs or is stopped, and a read
+whose domain enters reset before its value is taken is answered the same
+way. A handshake that a reset cuts must leave no request or acknowledge
+pending once both sides are out of reset.
 
 8. Floorplan
 ============
@@ -743,7 +759,7 @@ section 13.
    south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (99)
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
-   release loop slack (6.4)                                                  31 ps           195.7 ps flat (82)
+   release loop slack in the partition split, tree offset not counted (6.4)  0 ps            195.7 ps flat (82)
    SRAM hold slack before clock to output, estimate (7.3)                    358 ps          361.9 ps hold slack at the write
                                                                                              port, FF (82)
    SRAM half-cycle setup budget, estimate (7.3)                              338 ps          166.2 ps setup slack at the write
