@@ -124,7 +124,10 @@ module fec_eb_read #(
     end
   end
 
-  assign buffer_reset = core_srst | lane_reset_core;
+  // The ring node's view of the buffer's reset asserts with either reset
+  // input, with or without a core clock edge, and is released with
+  // lane_reset_core
+  assign buffer_reset = core_srst | lane_reset_raw | lane_reset_core;
   assign clearing    = core_srst | lane_reset_core | (clear_hold != 3'd0) | !lane_up_core;
   assign write_count = johnson_count(write_pointer_core);
   assign read_count  = johnson_count(read_pointer);

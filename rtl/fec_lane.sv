@@ -36,6 +36,7 @@ module fec_lane #(
 
   logic                lane_reset_raw;
   logic                lane_rst;
+  logic                lane_reset_view;
   logic                test_enable;
   logic [2:0]          miss_limit;
   logic                hunt_hold;
@@ -74,6 +75,10 @@ module fec_lane #(
   always_ff @(posedge lane_clk) begin
     lane_rst <= lane_reset_raw;
   end
+
+  // The ring node's view of the lane reset asserts with the synchronizer,
+  // with or without a lane clock edge, and is released with lane_rst
+  assign lane_reset_view = lane_reset_raw | lane_rst;
 
   // --------------------------------------------------------------------------
   // Lane clock
@@ -167,6 +172,7 @@ module fec_lane #(
     .node_id         (node_id),
     .lane_clk        (lane_clk),
     .lane_rst        (lane_rst),
+    .lane_reset_view (lane_reset_view),
     .lane_locked     (locked),
     .lane_offset     (offset),
     .lane_lock_lost  (lock_lost),

@@ -14,6 +14,7 @@ module fec_lane_ring_node
   input  logic [11:0] node_id,
   input  logic        lane_clk,
   input  logic        lane_rst,
+  input  logic        lane_reset_view,
   input  logic        lane_locked,
   input  logic [7:0]  lane_offset,
   input  logic        lane_lock_lost,
@@ -62,6 +63,14 @@ module fec_lane_ring_node
   logic [4:0]  core_snapshot;
   logic [31:0] lock_losses;
   logic [31:0] eb_overflows;
+  logic [3:0]  control_next;
+  logic        control_idle;
+  logic        control_request;
+  logic [3:0]  control_held;
+  logic        control_acknowledge_ring;
+  logic        control_request_lane;
+  logic        control_acknowledge;
+  logic [3:0]  lane_control;
 
   fec_ring_station u_station (
     .ring_clk        (ring_clk),
@@ -156,16 +165,56 @@ module fec_lane_ring_node
   // Lane-domain registers
   // --------------------------------------------------------------------------
 
-  // Quasi-static, so each bit may be seen old or new for one cycle
-  fec_sync2 #(
-    .WIDTH       (4),
-    .RESET_VALUE (4'b0011)
-  ) u_control_sync (
-    .clk (lane_clk),
-    .rst (lane_rst),
-    .d   ({hunt_hold, miss_limit}),
-    .q   ({lane_hunt_hold, lane_miss_limit})
+  // CONTROL crosses whole. The node copies the register into control_held
+  // and flips control_request whenever the previous copy has been
+  // acknowledged, so the copy is refreshed one round after another. The lane
+  // side takes the held copy at the one edge at which the synchronized
+  // request differs from its acknowledge, and control_held changes only once
+  // that acknowledge has crossed back. A lane reset returns the lane's copy
+  // to the reset value until the next round.
+  assign control_next = (request_valid && request_write && (request_address == ADDR_CONTROL))
+                      ? {request_data[8], request_data[2:0]} : {hunt_hold, miss_limit};
+  assign control_idle = (control_acknowledge_ring == control_request);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_srst) begin
+      control_request <= 1'b0;
+      control_held    <= 4'b0011;
+    end else if (control_idle) begin
+      control_request <= !control_request;
+      control_held    <= control_next;
+    end
+  end
+
+  fec_sync2 u_control_acknowledge_sync (
+    .clk (ring_clk),
+    .rst (1'b0),
+    .d   (control_acknowledge),
+    .q   (control_acknowledge_ring)
   );
+
+  fec_sync2 u_control_request_sync (
+    .clk (lane_clk),
+    .rst (1'b0),
+    .d   (control_request),
+    .q   (control_request_lane)
+  );
+
+  // The acknowledge follows the request through every reset, as in a read
+  // handshake
+  always_ff @(posedge lane_clk) begin
+    control_acknowledge <= control_request_lane;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst) begin
+      lane_control <= 4'b0011;
+    end else if (control_request_lane != control_acknowledge) begin
+      lane_control <= control_held;
+    end
+  end
+
+  assign {lane_hunt_hold, lane_miss_limit} = lane_control;
 
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
@@ -201,7 +250,7 @@ module fec_lane_ring_node
     .aborted   (lane_aborted),
     .value     (lane_snapshot),
     .far_clk   (lane_clk),
-    .far_rst   (lane_rst),
+    .far_rst   (lane_reset_view),
     .far_value (lane_value)
   );
 

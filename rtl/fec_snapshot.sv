@@ -13,7 +13,7 @@ module fec_snapshot #(
   output logic             aborted,
   output logic [WIDTH-1:0] value,
   input  logic             far_clk,
-  input  logic             far_rst,
+  input  logic             far_rst,      // asserts at once, released on far_clk
   input  logic [WIDTH-1:0] far_value
 );
 
@@ -84,8 +84,9 @@ module fec_snapshot #(
 
   // The acknowledge follows the request through every far reset and is never
   // cleared, so it can only ever complete the handshake in flight. A request
-  // met while the far side is down is acknowledged without a capture, one
-  // cycle after far_down rises, so the ring always sees far_down first.
+  // met while the far side is down is acknowledged without a capture, at a
+  // far edge after far_down has risen, so the ring sees far_down no later
+  // than the acknowledge.
   always_ff @(posedge far_clk) begin
     acknowledge_toggle <= request_far;
   end
@@ -105,8 +106,15 @@ module fec_snapshot #(
     end
   end
 
-  always_ff @(posedge far_clk) begin
-    far_down <= far_rst | (hold_count != 4'd0);
+  // far_rst asserts without a far clock edge and is released on one, so the
+  // far side is down from the moment its reset asserts, with its clock
+  // running or stopped, and until HOLD edges after the release.
+  always_ff @(posedge far_clk or posedge far_rst) begin
+    if (far_rst) begin
+      far_down <= 1'b1;
+    end else begin
+      far_down <= (hold_count != 4'd0);
+    end
   end
 
   assign value = far_capture;
