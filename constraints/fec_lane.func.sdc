@@ -134,12 +134,12 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # core to lane: hold is not timed between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
 
-# ring to lane: configuration synchronizers and read requests
+# ring to lane: configuration handshake and its held copy, read requests
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks lane_clk]
 # ring to lane: hold is not timed between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lane_clk]
 
-# lane to ring: status words held under a handshake, and its acknowledge
+# lane to ring: status words held under a handshake, and the acknowledges
 set_max_delay 941 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks ring_clk]
 # lane to ring: hold is not timed between asynchronous clocks
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks ring_clk]

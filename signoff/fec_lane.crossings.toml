@@ -11,9 +11,10 @@
 scheme = "reset"
 from   = ["lane_rst_n"]
 to     = ["u_lane_reset_sync.stage1_n", "u_lane_reset_sync.stage2_n", "lane_rst",
-          "u_eb_read.u_lane_reset_sync.stage1_n", "u_eb_read.u_lane_reset_sync.stage2_n"]
+          "u_eb_read.u_lane_reset_sync.stage1_n", "u_eb_read.u_lane_reset_sync.stage2_n",
+          "u_eb_read.lane_reset_core"]
 modes  = ["func"]
-reason = "lane_rst_n asserts both two-stage reset synchronizers at once and is released through them; lane_rst, the lane domain's distribution register, takes it only through a redundant term of the test-mode bypass mux, which the synchronizer's output masks while test_mode is low"
+reason = "lane_rst_n asserts both two-stage reset synchronizers at once and is released through them; lane_rst and lane_reset_core, the distribution registers of the lane domain and of the core side, are set by their synchronizer's output and take the raw reset only through a redundant term of the test-mode bypass mux, which that output masks while test_mode is low"
 
 # lane reset, test modes
 [[crossing]]
@@ -61,9 +62,14 @@ reason = "entries are read only when the synchronized write pointer shows them w
 # control to the lane domain
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.miss_limit", "u_ring_node.hunt_hold"]
-to     = ["u_ring_node.u_control_sync.stage1"]
-reason = "quasi-static control bits, each through a two-stage synchronizer"
+from   = ["u_ring_node.control_request", "u_ring_node.control_acknowledge"]
+reason = "request and acknowledge toggles of the CONTROL handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.control_held"]
+to     = ["u_ring_node.lane_control"]
+reason = "the held copy of CONTROL is taken whole at the one lane edge at which the synchronized request differs from its acknowledge, and changes only after that acknowledge has crossed back"
 
 # snapshot handshakes
 [[crossing]]

@@ -56,7 +56,7 @@ reason = "core_srst is timed in the core domain at the partition pin, and each p
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.control_bypass"]
-reason = "quasi-static bypass bit through a two-stage synchronizer"
+reason = "the bypass bit, a single bit through a two-stage synchronizer"
 
 # snapshot handshake
 [[crossing]]
