@@ -429,18 +429,18 @@ keeps delivering all four lanes while any reset is asserted.
 
 The table below gives the top's ``STATUS`` bits for lane N as a read
 samples them at each rising ``core_clk`` edge after a lane reset. Edge 0 is
-the first one after ``laneN_rst_n`` falls while the top runs. The core side
-of lane N is in reset from the fall itself, so its lane-up bit is cleared at
-edge 0 and the top stops running at edge 1.
+the first one after ``laneN_rst_n`` falls while the top runs, and the edges
+were measured in the lane_reset run of the testbench on the RTL of release
+1.0 (run 26).
 
 .. table:: top STATUS after a lane reset
 
    ============ ==================================== ====================
    core edge    lane-up bit N                        deskewed bit
    ============ ==================================== ====================
-   0            1                                    1
-   1            0                                    1
-   2 and later  0                                    0
+   0 and 1      1                                    1
+   2            0                                    1
+   3 and later  0                                    0
    ============ ==================================== ====================
 
 Each reset input asserts its domain's reset at once, with or without a clock

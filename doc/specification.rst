@@ -542,9 +542,9 @@ In ``test_mode`` the synchronizers pass each reset input straight through.
 
 Each side of an elastic buffer sees the other side's reset through a reset
 synchronizer on its own side. A lane reset asserts the core side's
-synchronizer and its copy of the lane reset at once, so the core side stops
-using the synchronized write pointer before the write pointer returns to
-zero, and stays in reset until the write pointer is stable. A core reset
+synchronizer at once, so the core side stops using the synchronized write
+pointer before the write pointer returns to zero, and stays in reset until
+the write pointer is stable. A core reset
 does the same for the write side. While either side is in reset the buffer
 is empty and ``core_lane_up`` is low. On leaving reset the read side reloads
 its read pointer from the synchronized write pointer, so the two sides need
@@ -557,9 +557,9 @@ word read from a lane that went down or was flushed meanwhile returns
 
 Each ring node holds ring-domain copies of the lane and core reset states,
 taken through two-stage synchronizers. Each copy asserts from the reset
-input with no edge of that domain's clock, because the reset's distribution
-register and the read handshake's flag for a far side in reset both assert
-with the reset synchronizer. A read of a domain in reset is answered with
+input with no edge of that domain's clock, because the read handshake's flag
+for a far side in reset is set by the reset synchronizer's output as well as
+by the distribution register. A read of a domain in reset is answered with
 RESET at once, whether that domain's clock runs or is stopped, and a read
 whose domain enters reset before its value is taken is answered the same
 way. A handshake that a reset cuts must leave no request or acknowledge
