@@ -11,10 +11,19 @@
 scheme = "reset"
 from   = ["lane_rst_n"]
 to     = ["u_lane_reset_sync.stage1_n", "u_lane_reset_sync.stage2_n", "lane_rst",
-          "u_eb_read.u_lane_reset_sync.stage1_n", "u_eb_read.u_lane_reset_sync.stage2_n",
-          "u_eb_read.lane_reset_core"]
+          "u_eb_read.u_lane_reset_sync.stage1_n", "u_eb_read.u_lane_reset_sync.stage2_n"]
 modes  = ["func"]
-reason = "lane_rst_n asserts both two-stage reset synchronizers at once and is released through them; lane_rst and lane_reset_core, the distribution registers of the lane domain and of the core side, are set by their synchronizer's output and take the raw reset only through a redundant term of the test-mode bypass mux, which that output masks while test_mode is low"
+reason = "lane_rst_n asserts both two-stage reset synchronizers at once and is released through them; lane_rst, the lane domain's distribution register, takes it only through a redundant term of the test-mode bypass mux, which the synchronizer's output masks while test_mode is low"
+
+# registers behind the lane reset synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["lane_rst_n"]
+to     = ["u_eb_read.lane_reset_core",
+          "u_ring_node.u_lane_snapshot.far_down", "u_ring_node.u_lane_snapshot.hold_count",
+          "u_ring_node.u_core_snapshot.far_down", "u_ring_node.u_core_snapshot.hold_count"]
+modes  = ["func"]
+reason = "not a crossing in func: the core side's distribution register and the read handshakes' far-down flags and hold counts take a synchronizer's output, mapped with a redundant term of the test-mode bypass mux that also takes the raw reset and is masked by that output while test_mode is low"
 
 # lane reset, test modes
 [[crossing]]
