@@ -74,13 +74,13 @@ a synchronized pointer or handshake.
    * - LF4
      - max delay 941 ps, hold false path
      - clock ``ring_clk`` to clock ``lane_clk``
-     - Configuration synchronizers and read requests. Bound and hold as
-       LF2.
+     - The ``CONTROL`` handshake's request and held copy, and read
+       requests. Bound and hold as LF2.
    * - LF5
      - max delay 941 ps, hold false path
      - clock ``lane_clk`` to clock ``ring_clk``
-     - Status words held under a handshake, and its acknowledge. Bound and
-       hold as LF2.
+     - Status words held under a handshake, and the acknowledges of the read
+       and ``CONTROL`` handshakes. Bound and hold as LF2.
    * - LF6
      - max delay 941 ps, hold false path
      - clock ``ring_clk`` to clock ``core_clk``
@@ -212,7 +212,7 @@ partitions, whose crossings are closed inside them (section 2).
    * - RF4
      - max delay 941 ps, hold false path
      - clock ``ring_clk`` to clock ``core_clk``
-     - Configuration synchronizers and read requests. One core period lets
+     - The bypass bit's synchronizer and read requests. One core period lets
        qualified data settle before its qualifier has passed two stages.
        Hold has no meaning between asynchronous clocks.
    * - RF5
