@@ -123,8 +123,8 @@ min    = 0.005
 # ----------------------------------------------------------------------------
 
 # The bounds are taken from the patch report of the strip that the ECO is
-# applied to, before its layout runs. The logic patch adds 759 cells and
-# removes 218, and 11 clock leaf buffers serve the 128 new flops. Timing
+# applied to, before its layout runs. The logic patch adds 758 cells and
+# removes 231, and 11 clock leaf buffers serve the 128 new flops. Timing
 # repair of the new paths, and hold repair where the new wires and clock
 # leaves move 1.0 paths, is allowed up to 530 cells more, as in release 1.1.
 # No 1.0 cell may move or change size. Nets routed again have no target:
@@ -133,11 +133,11 @@ min    = 0.005
 # rather than the patch.
 [[goal]]
 figure = "cells_added"
-max    = 1300
+max    = 1299
 
 [[goal]]
 figure = "cells_removed"
-max    = 218
+max    = 231
 
 [[goal]]
 figure = "cells_moved"
