@@ -268,3 +268,48 @@ The cases of the second review are listed below. All six are fixed.
        workload, so the partitions' current is carried.
      - Sign-off of ``fec_rx``, static IR drop.
      - Runs 36 and 80: static drop 1.69% of the supply, within 2.0%.
+
+4. Review of the ring node crossings
+====================================
+
+Release 1.3 changes two crossings of the ring nodes. The cases that led to
+the change are listed below. Both are fixed.
+
+.. list-table:: ring node crossings
+   :header-rows: 1
+   :widths: 5 7 24 28 18 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - run and result
+   * - X1
+     - high
+     - ``lane2_clk`` stops low, ``lane2_rst_n`` falls 1 ns later, and a
+       read of lane 2's ``LANE_STATUS`` follows. The node learns of the
+       reset only through registers on the stopped clock, so it keeps the
+       request and answers nothing, and every later request to it is
+       forwarded unanswered. A read of the top's ``STATUS`` with
+       ``core_clk`` stopped before ``core_rst_n`` falls hangs the same way.
+     - Each read handshake's flag for a far side in reset is set at once
+       by the far reset, which the reset synchronizer's output asserts
+       with no clock edge, and is still released by the far clock. The
+       read is answered RESET in 7 ring cycles.
+     - Bench runs lane_reset and core_reset, which end with these reads.
+     - Run 109: both runs fail on the RTL before the fix, with no response.
+       Runs 111 to 113, bench: both pass.
+   * - X2
+     - medium
+     - A write of ``CONTROL`` = 0x004 over 0x003 on a running lane. The
+       three bits of ``miss_limit`` crossed to ``lane_clk`` through separate
+       synchronizers, so for one lane cycle the aligner could see 0, 1 or 2
+       and drop a lock at a marker with one flipped bit, which both the old
+       and the new limit keep.
+     - ``CONTROL`` crosses through a request and acknowledge handshake
+       that carries a held copy, taken whole at one lane edge. The held copy
+       changes only after its acknowledge has crossed back.
+     - The crossing check, which verifies the synchronized request and the
+       qualified copy. No simulation of the RTL shows the race.
+     - Run 106: crossings of the placed partition pass. Run 111: pass.

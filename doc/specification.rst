@@ -830,9 +830,15 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
    relock        Corrupted markers on one lane: the lock is lost and counted, the lane relocks when they
                  return, and traffic resumes. ``miss_limit`` 2 and 0 are exercised.
    lane_reset    One lane reset alone in mid-traffic. Its lane and buffer registers read RESET meanwhile, a
-                 ring read in the first cycle after release is answered, and a cut codeword is flagged.
+                 ring read in the first cycle after release is answered, and a cut codeword is flagged. Then
+                 lane 2's clock stops low, its reset falls 1 ns later, and its lane and buffer registers must
+                 read RESET in 7 ring cycles while ``NODE_ID`` answers in 6. The lane relocks after the clock
+                 restarts and the reset is released.
    core_reset    The core reset alone in mid-traffic. Both streams are invalid from the first core edge, the
-                 counters clear, core reads get RESET, and traffic resumes after a new deskew.
+                 counters clear, core reads get RESET, and traffic resumes after a new deskew. Then
+                 ``core_clk`` stops low, ``core_rst_n`` falls 1 ns later, and the top's ``STATUS`` and
+                 ``CODEWORDS`` and every lane's ``EB_STATUS`` must read RESET in 7 ring cycles, while ring and
+                 lane registers answer as usual. The top hunts again after the restart and release.
    ring_reset    The ring reset alone. Traffic continues, ``CONTROL`` and ``SCRATCH`` return to their reset
                  values, and a request at the fourth ring edge after release is answered.
    registers     Every register of the five nodes, ``port_id`` in ``NODE_ID``, REFUSED, requests for another
@@ -847,9 +853,12 @@ counters of the top node in the workload, errors, core_reset, registers and
 ring_reset runs, against per-lane counts that the patched reference model
 also gives (Run record: testbench, coverage and mutants, run 62).
 
-Release 1.2 adds no run. The testbench, the release 1.1 patches and the
-cases are locked, and its sign-off runs 79 to 81 passed the twelve runs on
-the RTL and in gate-level simulation of the new netlists.
+Release 1.2 adds no run, and its sign-off runs 79 to 81 passed the twelve
+runs on the RTL and in gate-level simulation of the new netlists. Release
+1.3 adds the stopped-clock reads at the ends of the lane_reset and
+core_reset runs, in the testbench and in its release 1.1 patch, and keeps
+every earlier check. The RTL before release 1.3 answers none of these
+reads (run 109).
 
 12.3 Further checks
 -------------------
@@ -888,8 +897,8 @@ no buffer overflows and no deskew is lost with 2.5 ns of skew and the lanes
 that each lane's fill, read at set points of a run, does not exceed
 EB_DEPTH. It reports neither the greatest fill of a buffer nor the greatest
 skew that the buffers hold, so only a new testbench run could measure
-them. The testbench is locked, and a changed one lies
-outside release 1.2.1, which changes records only, so both rows stay open.
+them. Release 1.3 changes the testbench only for the reads with a
+stopped clock, so both rows stay open.
 The band area beside the SRAMs and the north and south pin pitches, open
 until now, were measured on the final layouts of release 1.2 (run 99).
 
@@ -902,6 +911,15 @@ Release 1.1 leaves two items open. No run reaches a lane counter's wrap at
 bound how long a read of a core or lane register is still answered RESET
 after its domain leaves reset, so a value sampled at the first core edge
 out of reset has not been seen (Run record: release 1.1 strip ECO).
+
+Release 1.3 leaves one case of the lane ``CONTROL`` handshake open. A ring
+reset returns a lane node's held copy to 0x3 at a ring edge, whatever the
+handshake's state. The lane takes a copy within four lane cycles of its
+request, less than one ring cycle, so with the lane clock running no ring
+reset can meet a copy being taken. A lane clock that stops in the middle of
+a copy while the lane is out of reset, and restarts at the ring edge of a
+ring reset, could take a mixed copy, which the next copy replaces about three
+ring cycles later. No simulation of the RTL can show it.
 
 Release 1.2 leaves these open as well:
 
