@@ -18,9 +18,9 @@ the ports of both levels is defined here.
 
 The behaviour is that of the RTL frozen for release 1.0. Release 1.1 adds
 the top node's lane counters (section 6.4), and release 1.2 changes no RTL,
-port or pin. The lane nodes' ``CONTROL`` handshake (6.4) and the lane
-resets that assert without a clock edge (6.2, section 7) belong to the RTL
-after release 1.2.
+port or pin. Release 1.3 carries a lane node's ``CONTROL`` to the lane
+clock whole (6.4) and answers a read of a domain in reset with RESET while
+that domain's clock is stopped (6.2). It changes no port, pin or register.
 
 2. Code and data layout
 =======================
