@@ -426,7 +426,7 @@ The constraints give the status outputs 710 ps outside the partition and
 120 ps of wire each way. The split keeps nothing for the 100 ps core clock
 tree offset between the partitions and the top, so that offset is covered
 only by flat timing of the whole loop across the hierarchy, which leaves
-195.7 ps of slack (run 82).
+152.3 ps of slack (run 116).
 
 7. Clocks and resets
 ====================
@@ -759,7 +759,7 @@ section 13.
    south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (99)
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
-   release loop slack in the partition split, tree offset not counted (6.4)  0 ps            195.7 ps flat (82)
+   release loop slack in the partition split, tree offset not counted (6.4)  0 ps            152.3 ps flat (116)
    SRAM hold slack before clock to output, estimate (7.3)                    358 ps          361.9 ps hold slack at the write
                                                                                              port, FF (82)
    SRAM half-cycle setup budget, estimate (7.3)                              338 ps          166.2 ps setup slack at the write
