@@ -299,7 +299,7 @@ the change are listed below. Both are fixed.
        read is answered RESET in 7 ring cycles.
      - Bench runs lane_reset and core_reset, which end with these reads.
      - Run 109: both runs fail on the RTL before the fix, with no response.
-       Runs 111 to 113, bench: both pass.
+       Runs 111, 112 and 115, bench: both pass.
    * - X2
      - medium
      - A write of ``CONTROL`` = 0x004 over 0x003 on a running lane. The

@@ -21,9 +21,9 @@ north edge twice, first as a speculative copy and nine cycles later as the
 checked word with its corrected and uncorrectable flags. A register ring
 gives access to configuration and status.
 
-In release 1.2 the block has 80,436 placed standard cells and 13 SRAMs in
-two hardened levels, with EB_DEPTH = 10, the top of its range (runs 79 and
-80). The names below are fixed, because the sign-off limits refer to them.
+In release 1.3 the block has 80,054 placed standard cells and 13 SRAMs in
+two hardened levels, with EB_DEPTH = 10, the top of its range (runs 111 and
+112). The names below are fixed, because the sign-off limits refer to them.
 
 .. table:: design names
 
@@ -702,9 +702,9 @@ at every level, flat across the hierarchy and at the ECO strip. Two
 extractions of one layout have differed by up to 1.6 ps, and a chip
 analysis extracts the block again. The margin is bought at its cause, the
 scan hops that capture on a later clock than they launch on, and not by
-repair alone (Run record: release 1.2 hold margin). Release 1.2 holds by
-+7.8 ps in the partition, +9.1 ps at the strip, +7.8 ps at the ECO strip
-and +7.8 ps flat, each at FF (runs 79 to 82).
+repair alone (Run record: release 1.2 hold margin). Release 1.3 holds by
++5.4 ps in the partition, +8.8 ps at the strip, +6.9 ps at the ECO strip
+and +8.1 ps flat, each at FF (runs 111, 112, 115 and 116).
 
 The input line comes from the lane tree. At 150 ps of insertion against
 60 ps of minimum input delay, each of the 200 inputs needs roughly 100 ps of
@@ -727,9 +727,9 @@ each level.
 The main sizes and margins are derived below. The first cut of the sizes
 rests on the planned instance counts and a 420 um strip, and the band and
 pin rows are derived on the real outline of 413.2 x 82.6 um. The measured column names the
-run of the run table that gave each figure. Runs 79 to 82 and 89 measured
-the final layouts of release 1.2, and the earlier runs measured layouts of
-the same outline. Figures that rest on the SRAM's typical-only Liberty are
+run of the run table that gave each figure. Runs 111, 112, 116 and 117
+measured the final layouts of release 1.3, run 99 those of release 1.2,
+and the earlier runs layouts of the same outline. Figures that rest on the SRAM's typical-only Liberty are
 estimates, and the two rows that no run has measured are explained in
 section 13.
 
@@ -743,30 +743,30 @@ section 13.
    aspect ratio                                                              5.0 : 1         5.001 : 1 (4)
    partition outline                                                         100 x 48 um     97.6 x 44.0 um (3)
    partition utilization                                                     58%             57.5% sized, 61.0% placed (3),
-                                                                                             63.2% routed (79)
+                                                                                             63.5% routed (111)
    partition cell area, 4,800 um2 at 58%                                     2,784 um2       2,437 um2 placed (3),
-                                                                                             2,526 um2 routed (79)
-   partition instances, about 0.14 um2 each                                  20,000          12,316 synth.,
-                                                                                             14,554 placed (79)
-   top's own instances                                                       17,000          16,239 synth.,
-                                                                                             22,220 placed (80)
-   instances at all levels, four partitions and the top's own                97,000          65,503 synth.,
-                                                                                             80,436 placed (79, 80)
+                                                                                             2,522 um2 routed (111)
+   partition instances, about 0.14 um2 each                                  20,000          12,274 synth.,
+                                                                                             14,412 placed (111)
+   top's own instances                                                       17,000          16,216 synth.,
+                                                                                             22,406 placed (112)
+   instances at all levels, four partitions and the top's own                97,000          65,312 synth.,
+                                                                                             80,054 placed (111, 112)
    SRAM row, 13 x 8.36 um                                                    108.7 um        108.7 um (4)
    slice pitch, 420 um x 64 / 800                                            33.6 um         33.1 um (4)
-   band area left beside the SRAMs, 413.2 x 33.2 um less 13 x 8.36 x 28 um   10,675 um2      11,126 um2 (99)
-   north pin pitch, 1,608 pins over the 413.2 um outline                     0.257 um        0.256 um, 1,608 pins (99)
-   south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (99)
+   band area left beside the SRAMs, 413.2 x 33.2 um less 13 x 8.36 x 28 um   10,675 um2      11,126 um2 (117)
+   north pin pitch, 1,608 pins over the 413.2 um outline                     0.257 um        0.256 um, 1,608 pins (117)
+   south pin pitch, 226 pins over a 97.6 um partition                        0.432 um        0.432 um, 226 pins a lane (117)
    elastic buffer need against EB_DEPTH = 10 (6.3)                           9.86 entries    to be measured
    lane skew held at 100 ppm (6.3)                                           2.63 ns         to be measured
    release loop slack in the partition split, tree offset not counted (6.4)  0 ps            152.3 ps flat (116)
-   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          361.9 ps hold slack at the write
-                                                                                             port, FF (82)
-   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          166.2 ps setup slack at the write
-                                                                                             port, SS (82)
-   lane clock insertion at SS                                                150 ps          208.3 ps (82)
-   scan chain length, partition and top                                      at most 400     312 and 307 (82)
-   hold buffers, partition and top                                           8% and 10%      2.56% and 6.21% (82)
+   SRAM hold slack before clock to output, estimate (7.3)                    358 ps          362.7 ps hold slack at the write
+                                                                                             port, FF (116)
+   SRAM half-cycle setup budget, estimate (7.3)                              338 ps          134.7 ps setup slack at the write
+                                                                                             port, SS (116)
+   lane clock insertion at SS                                                150 ps          205.9 ps (116)
+   scan chain length, partition and top                                      at most 400     313 and 307 (116)
+   hold buffers, partition and top                                           8% and 10%      2.50% and 7.03% (116)
    ========================================================================= =============== =================================
 
 The partition outline is sized at 58% from the netlist after the scan swap,
@@ -774,10 +774,10 @@ with the growth from the clock tree, hold buffers and repair measured at the
 first placement. The die is then redrawn at 5:1 around it. The planned size
 is corrected from measurement and is not reached by changing function. With
 EB_DEPTH = 10, the top of its range, the planned sizes are now the measured
-ones of release 1.2: 12,316 synthesized and 14,554 placed cells in each
-partition, 16,239 synthesized and 22,220 placed cells of the top's own, and
-80,436 placed cells at all levels against the first cut of 97,000 (runs 79
-and 80). Release 1.0 placed 15,586, 21,925 and 84,269 cells (runs 34 and
+ones of release 1.3: 12,274 synthesized and 14,412 placed cells in each
+partition, 16,216 synthesized and 22,406 placed cells of the top's own, and
+80,054 placed cells at all levels against the first cut of 97,000 (runs 111
+and 112). Release 1.0 placed 15,586, 21,925 and 84,269 cells (runs 34 and
 36). The difference lies mostly in the hold cells, which fell from 1,860 to
 787 in each partition and rose from 1,915 to 2,207 at the top, as the
 hold-buffer report gives them. Placed counts leave out taps and fillers.
