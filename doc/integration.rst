@@ -21,18 +21,19 @@ The ports and their behaviour are defined in the Migmatite-FEC receiver
 interface datasheet. This datasheet gives what the chip needs to place,
 clock, supply, reset and test the strip.
 
-The current release is 1.2. Its partition and strip were signed off in
-runs 79 and 80 at commit c73dde4, and its ECO strip in run 81 at commit
-d553b78, with the project's own checks on the same layouts in run 82. A
-clean checkout of commit 9294feb rebuilt all three byte for byte and
-passed sign-off again (runs 83 to 86). Where release 1.2's runs measured a
-figure, the sections below give it, in places beside release 1.0's for
-comparison. The few figures that release 1.2's runs did not measure are
-those of release 1.0 and say so (section 9). Release 1.0's partition was
-signed off in run 34 at commit 0a86b51 and its strip in run 36 at commit
-e9c7ca0, with the measures through both levels from the own checks of
-run 37 on the same layouts. Section 12 gives what release 1.2 changed for
-the chip.
+The current release is 1.3. It changes the RTL of the ring nodes alone,
+and all three configurations were laid out again from it by the unchanged
+flow. Its partition and strip were signed off in runs 111 and 112 at
+commit f7c9f59, and its ECO strip in run 115 at commit 3573e82, with the
+project's own checks and the hand-off views on the same layouts in run
+116 at commit 3573e82. A fresh clone of commit 31d8ea2 rebuilt the three
+final layouts byte for byte (run 118). Release 1.3 has had no release run.
+Where release 1.3's runs measured a figure, the sections below give it,
+in places beside release 1.2's (runs 79 to 82) for comparison. A figure
+that release 1.3's runs did not measure names its release and run, and
+the few that still rest on runs of release 1.0 say so (section 10).
+Sections 11 to 13 give what releases 1.1, 1.2 and 1.3 changed for the
+chip.
 
 2. Outline and pins
 ===================
@@ -119,8 +120,8 @@ on the east edge has the same layer, shape and height as the ``ring_in``
 pin of the same bit on the west edge, and both touch the die edge, so the
 pairs below join at the seam and the 65 nets of a seam need no route of
 the chip. The heights are those of the final layout, the same in release
-1.0 (run 36) and release 1.2 (run 80), and the strip's floorplan check
-compares every pair (item ``ring_seam``).
+1.0 (run 36), release 1.2 (run 80) and release 1.3 (run 112), and the
+strip's floorplan check compares every pair (item ``ring_seam``).
 
 .. table:: ring pin pairs at a seam
 
@@ -135,25 +136,25 @@ compares every pair (item ``ring_seam``).
 
 The strip budgets 2.5 ns of the 5 ns ring period on each side of a seam
 (section 5), so the ``ring_clk`` skew between two neighbours must fit in
-the slack that the two strips leave. In release 1.2 (run 80, fec_rx
+the slack that the two strips leave. In release 1.3 (run 112, fec_rx
 sign-off) the strip left the slack below in ``func``. Each figure is that
 of the worst of the 65 ports. The two sides of a seam add.
 
-.. table:: ring port slack, release 1.2, run 80
+.. table:: ring port slack, release 1.3, run 112
 
    ================ ================ ============= ============
    ports            check            SS (ps)       FF (ps)
    ================ ================ ============= ============
-   ``ring_out_*``   setup            2,266.0       2,361.3
-   ``ring_in_*``    setup            1,930.2       2,142.6
-   ``ring_out_*``   hold             118.1         61.5
-   ``ring_in_*``    hold             91.6          51.4
+   ``ring_out_*``   setup            2,270.8       2,360.6
+   ``ring_in_*``    setup            1,924.6       2,135.7
+   ``ring_out_*``   hold             107.1         58.8
+   ``ring_in_*``    hold             108.6         54.5
    ================ ================ ============= ============
 
 Because the pins meet, a seam adds no wire of its own. The western
 strip's ``ring_clk`` may therefore lag the eastern one's by up to 4.19 ns
 at SS, and the eastern strip's clock may lag the western one's by at most
-112.8 ps at FF (108.5 ps on the slacks of release 1.0, run 36).
+113.3 ps at FF (112.8 ps on the slacks of release 1.2, run 80).
 
 A strip whose ring is in reset ignores ``ring_in`` and holds
 ``ring_out_valid`` low from the first rising ``ring_clk`` edge after
@@ -190,36 +191,35 @@ period. The chip must deliver ``core_clk`` to the strip's pin with a high
 time of 45% to 55% of the period (423.5 to 517.5 ps in ``func``), at every
 corner, and the tester clock in ``shift`` likewise. The constraints allow
 exactly this much, 47 ps in ``func`` and 500 ps in ``shift``. With the
-allowance counted, the least half-cycle slack of release 1.2 is 155.5 ps
-of setup at SS and 361.9 ps of hold at FF (run 82). On the layouts of
-release 1.0 it was 146.2 ps of setup in ``func`` at SS, on the paths from
-the write address into the falling-edge read-address registers, and every
-half-cycle path held by more than 359 ps at every corner (Run record:
-half-cycle paths of the SRAMs, run 43). A duty cycle outside the range
-spends that slack first.
+allowance counted, the least half-cycle slack of release 1.3 is 134.7 ps
+of setup at SS, on the paths into the SRAMs' write port, and 362.7 ps of
+hold at FF (run 116). In release 1.2 it was 155.5 ps of setup at SS and
+361.9 ps of hold at FF (run 82). These paths end or start at the SRAM
+pins, so their slacks are estimates (section 9). A duty cycle outside the
+range spends that slack first.
 
 The mean arrival of each clock at the registers of each level in release
-1.2 is given below, with the spread from the earliest to the latest
+1.3 is given below, with the spread from the earliest to the latest
 register. Each register counts midway between its early and late
 arrival. The partition's figures count from its own pins, and the top's
 from the strip's pins, with the partitions as their timing models. The
 figures are those of ``func``, and ``shift`` gave the same means. The
 hand-off constraints carry the means as reference pins (section 10.1).
 
-.. table:: clock arrival at the registers, release 1.2
+.. table:: clock arrival at the registers, release 1.3
 
    ================ ============ ============= ============= =============== ==================
    clock            level        mean, SS (ps) mean, FF (ps) spread, SS (ps) run
    ================ ============ ============= ============= =============== ==================
-   ``lane_clk``     ``fec_lane`` 155.4         90.9          150.7 to 161.5  79 (fec_lane
+   ``lane_clk``     ``fec_lane`` 154.6         91.2          150.3 to 160.1  111 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_lane`` 131.8         78.7          128.5 to 136.2  79 (fec_lane
+   ``core_clk``     ``fec_lane`` 134.7         80.3          131.9 to 142.7  111 (fec_lane
                                                                              sign-off)
-   ``ring_clk``     ``fec_lane`` 113.7         72.6          112.0 to 115.3  79 (fec_lane
+   ``ring_clk``     ``fec_lane`` 113.2         72.3          111.6 to 114.2  111 (fec_lane
                                                                              sign-off)
-   ``core_clk``     ``fec_rx``   249.4         148.4         239.3 to 257.1  80 (fec_rx
+   ``core_clk``     ``fec_rx``   248.5         148.3         240.8 to 262.3  112 (fec_rx
                                                                              sign-off)
-   ``ring_clk``     ``fec_rx``   257.1         160.4         256.0 to 258.4  80 (fec_rx
+   ``ring_clk``     ``fec_rx``   262.8         158.4         256.0 to 265.5  112 (fec_rx
                                                                              sign-off)
    ================ ============ ============= ============= =============== ==================
 
@@ -227,64 +227,66 @@ The insertion and skew through both levels at once, from each clock pin
 of the strip to every register of the top and of the four partitions, are
 given below. They are late arrivals at SS with the constraints' derate, so
 they stand above the means of the table before. The sinks, arrivals, means
-and skews are those of release 1.0, measured in run 37 (own checks) on the
-netlists and extraction of runs 34 and 36, where every lane clock gave the
-same figures. The column of release 1.2 gives the latest arrival and the
-skew that run 82 measured on the layouts of runs 79 and 80, where every
-lane and core clock met its targets.
+and skews are those of release 1.3, measured in run 116 (own checks) on
+the netlists and extraction of runs 111 and 112, where the four lane
+clocks gave the same figures to 0.1 ps. The column of release 1.2 gives
+the latest arrival and the skew that run 82 measured on the layouts of
+runs 79 and 80. In both releases every lane and core clock met its
+targets.
 
-.. table:: clock insertion through both levels, SS, release 1.0 (run 37) and release 1.2 (run 82)
+.. table:: clock insertion through both levels, SS, release 1.3 (run 116) and release 1.2 (run 82)
 
    ======================= ======= =============== ========= ========= ============== ============= ============
    clock                   sinks   arrival (ps)    mean (ps) skew (ps) release 1.2,   target (ps)   verdict
                                                                        latest, skew
                                                                        (ps)
    ======================= ======= =============== ========= ========= ============== ============= ============
-   ``laneN_clk``           3,029   187.4 to 207.5  200.9     20.1      208.3, 21.1    350, skew 80  pass
-   ``core_clk``            6,998   250.5 to 277.8  265.9     27.4      274.3, 25.6    600, skew 100 pass
-   ``core_clk`` at SRAMs   13      314.5 to 329.9  322.7     15.4      325.3, 8.5     none          not judged
-   ``ring_clk``            898     236.1 to 275.4  264.1     39.3      286.5, 31.3    none          reported
+   ``laneN_clk``           3,028   188.0 to 205.9  200.9     17.8      208.3, 21.1    350, skew 80  pass
+   ``core_clk``            6,998   251.3 to 280.6  267.0     29.4      274.3, 25.6    600, skew 100 pass
+   ``core_clk`` at SRAMs   13      315.3 to 323.8  320.6     8.5       325.3, 8.5     none          not judged
+   ``ring_clk``            926     244.7 to 283.2  269.9     38.5      286.5, 31.3    none          reported
    ======================= ======= =============== ========= ========= ============== ============= ============
 
 In both releases the ``core_clk`` sinks are 4,758 of the top and 560 in
 each partition. The ``ring_clk`` spread comes from the partitions, whose
-mean arrival runs from 257.2 ps in ``u_lane0``, nearest the west pin, to
-284.7 ps in ``u_lane1`` in release 1.2, and ran from 237.6 ps in
-``u_lane0`` to 274.7 ps in ``u_lane2`` in release 1.0.
+mean arrival runs from 246.5 ps in ``u_lane0``, nearest the west pin, to
+276.5 ps in ``u_lane3`` in release 1.3, and ran from 257.2 ps in
+``u_lane0`` to 284.7 ps in ``u_lane1`` in release 1.2.
 
 Flat timing of both levels together met setup and hold in ``func`` and
-``shift`` at SS, TT and FF in both releases. In release 1.2 (run 82) its
-worst slacks were 116.7 ps of setup at SS and 7.8 ps of hold at FF, the
-hold inside a partition. In release 1.0 (run 37) its worst ``func`` slacks
-were 64.8 ps of setup at SS and 1.4 ps of hold at FF, both inside a
-partition.
+``shift`` at SS, TT and FF in both releases. In release 1.3 (run 116) its
+worst slacks were 116.0 ps of setup at SS and 8.1 ps of hold at FF, both
+inside a partition. In release 1.2 (run 82) they were 116.7 ps of setup at
+SS and 7.8 ps of hold at FF, the hold inside a partition.
 
 The MAC and SerDes ports leave the margins that follow, which are all that
-the chip's tree and routes may take. In release 1.2 the MAC outputs hold
-by 29.1 ps beyond the MAC's 40 ps at FF at the strip (run 80) and by
-28.4 ps at the ECO strip (run 81). Sign-off times that hold against the
-early arrival of the budget's reference pin, which lies 10.1 ps (strip)
-and 10.3 ps (ECO strip) before the pin's mean of early and late arrival
-at FF (Run record: MAC port hold estimate, run 100). The MAC's flops may
-therefore be clocked at most 19.0 ps (strip) and 18.2 ps (ECO strip),
-plus the least wire delay, later than the strip's mean core arrival. A
-chip that times the hand-off constraints in OpenSTA reads the same
-reference pin the same way.
+the chip's tree and routes may take. In release 1.3 the MAC outputs hold
+by 29.7 ps beyond the MAC's 40 ps at FF at the strip (run 112) and by
+28.7 ps at the ECO strip (run 115). Sign-off times that hold against the
+early arrival of the budget's reference pin, which lies before the pin's
+mean of early and late arrival. On the layouts of release 1.2 it lay
+10.1 ps (strip) and 10.3 ps (ECO strip) before the mean at FF, so the
+MAC's flops could be clocked at most 19.0 ps (strip) and 18.2 ps (ECO
+strip), plus the least wire delay, later than the strip's mean core
+arrival (Run record: MAC port hold estimate, run 100). That offset was not
+measured on the layouts of release 1.3, so the allowance of release 1.3
+is not given here. A chip that times the hand-off constraints in OpenSTA
+reads the same reference pin the same way.
 
-The other margins are those of run 80 (fec_rx sign-off) in ``func``. The
-strip's mean core arrival is 249.4 ps after the pin at SS and 148.4 ps at
-FF. The MAC outputs leave 223.8 ps of setup at SS (``mac_spec_data[698]``),
+The other margins are those of run 112 (fec_rx sign-off) in ``func``. The
+strip's mean core arrival is 248.5 ps after the pin at SS and 148.3 ps at
+FF. The MAC outputs leave 214.8 ps of setup at SS (``mac_chk_data[689]``),
 so the MAC's flops may be clocked at most that much earlier than the mean
 arrival. Sign-off counts that setup from the reference pin's late arrival,
 which lies after the pin's mean (Run record: MAC port hold estimate,
 section 5), so the margin from the mean is smaller by half the pin's
 spread between early and late arrival at SS, which was not measured. The
-SerDes inputs keep 411.8 ps of setup and 19.6 ps of hold slack at SS
-(26.2 ps at FF) inside the window of 60 to 380 ps, which bounds the
+SerDes inputs keep 424.8 ps of setup and 14.5 ps of hold slack at SS
+(21.1 ps at FF) inside the window of 60 to 380 ps, which bounds the
 mismatch that the chip may add between ``laneN_clk`` and
-``laneN_rx_data``. In release 1.0 (run 36) the MAC outputs left 244.9 ps
-of setup at SS, and the SerDes inputs 425.2 ps of setup and 17.0 ps of
-hold at SS.
+``laneN_rx_data``. In release 1.2 (run 80) the MAC outputs left 223.8 ps
+of setup at SS, and the SerDes inputs 411.8 ps of setup and 19.6 ps of
+hold at SS (26.2 ps at FF).
 
 5. Port budgets
 ===============
@@ -369,38 +371,39 @@ their drops add. A partition may drop 1.0% from its M5 straps, and the top
 2.0% from its M7 straps, with the partitions' current included. On the
 limits the two levels take the whole 3%, and nothing is left to the chip's
 grid above the M7 pins. The drops measured with ideal supplies at each
-level's pins are given below for both releases.
+level's pins are given below for releases 1.3 and 1.2.
 
 .. table:: static drop, worst rail
 
    ============ ===== ============================ ============================ ============================
-   level        limit release 1.2                  release 1.0                  worst place, both releases
+   level        limit release 1.3                  release 1.2                  worst place
    ============ ===== ============================ ============================ ============================
-   ``fec_lane`` 1.0%  0.24% (1.70 mV), VDD 0.22%,  0.25% (1.75 mV), VDD 0.21%,  VSS, a lane clock buffer
-                      run 79                       run 34
+   ``fec_lane`` 1.0%  0.21% (1.46 mV), VSS 0.21%,  0.24% (1.70 mV), VDD 0.22%,  lane clock buffers, VDD in
+                      run 111                      run 79                       1.3, VSS in 1.2
    ``fec_rx``   2.0%  1.69% (11.8 mV), VDD 1.55%,  1.69% (11.8 mV), VDD 1.55%,  VSS, at the SRAM of slice 1
-                      run 80                       run 36
+                      run 112                      run 80
    ============ ===== ============================ ============================ ============================
 
-In release 1.2 the two worst figures add to 1.93%, which bounds the drop
-at any cell and leaves 1.07% of the 3% to the chip's grid (1.94% and
-1.06% in release 1.0). The power that the drop was computed from is
-listed below, on the sustained workload at TT. The release 1.2 column is
-from the power report of its sign-off runs, in which the SRAMs are the
-macro group less the four partitions and the top's own cells are the
-clock, sequential and combinational groups.
+In release 1.3 the two worst figures add to 1.90%, which bounds the drop
+at any cell and leaves 1.10% of the 3% to the chip's grid (1.93% and
+1.07% in release 1.2). The partition's two rails differ by less than
+0.001% in release 1.3. The power that the drop was computed from is
+listed below, on the sustained workload at TT, from the power report of
+each sign-off run. The SRAMs are the macro group less the four
+partitions, and the top's own cells are the clock, sequential and
+combinational groups.
 
 .. table:: power on the sustained workload, TT (mW)
 
    ======================== ============= =============
-   part                     release 1.0   release 1.2
+   part                     release 1.2   release 1.3
    ======================== ============= =============
-   one ``fec_lane``         8.10, run 34  8.16, run 79
-   four partitions          32.4, run 36  32.7, run 80
-   thirteen SRAMs           128.2, run 36 128.2, run 80
-   the top's own cells      15.2, run 36  15.2, run 80
-   ``fec_rx`` in all        175.8, run 36 176.0, run 80
-   ECO strip in all         n/a           175.7, run 81
+   one ``fec_lane``         8.16, run 79  8.12, run 111
+   four partitions          32.7, run 80  32.5, run 112
+   thirteen SRAMs           128.2, run 80 128.2, run 112
+   the top's own cells      15.2, run 80  15.2, run 112
+   ``fec_rx`` in all        176.0, run 80 175.9, run 112
+   ECO strip in all         175.7, run 81 175.6, run 115
    ======================== ============= =============
 
 The strip's sign-off carries each partition at the figure of its own run.
@@ -472,55 +475,57 @@ its clock domains in a fixed order, and each change of domain or edge
 passes a lockup latch. Every scan flop (``SDFH`` or ``SDFL``) has only an
 inverting output, so a chain with an odd number of flops delivers its data
 inverted. The reset synchronizer flops are left off the chains. The chains
-are listed below. Their lengths, clocks, lockup latches, inversion and
-pins are the same in release 1.0 (runs 34 and 36) and release 1.2 (runs 79
-and 80). Release 1.2 changed the order of the flops inside each chain
-(section 12.2).
+of release 1.3 are listed below, from the stitch reports of the layouts of
+runs 111 and 112. Their clocks, lockup latches and pins are those of
+releases 1.0 and 1.2. Release 1.2 changed the order of the flops inside
+each chain (section 12.2), and release 1.3 the length and inversion of
+lane chains 12k, 12k + 1, 12k + 10 and 12k + 11 and of top chain 61
+(section 13.2).
 
 .. table:: scan chains of fec_rx
 
    ================ ======= ============================================= ======= ======== =====================================
    chains           flops   clocks, in order                              lockups inverted pins
    ================ ======= ============================================= ======= ======== =====================================
-   12k to 12k + 9   312     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       no       south, under lane k: ``scan_in`` at
+   12k, 12k + 1     313     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       yes      south, under lane k: ``scan_in`` at
                                                                                            the west end, ``scan_out`` at the
                                                                                            east end
-   12k + 10, 12k+11 311     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       yes      as above
+   12k + 2 to       312     ``lanek_clk``, ``core_clk``, ``ring_clk``     2       no       as above
+   12k + 11
    48 to 55         307     ``core_clk``, ``ring_clk``                    1       yes      west, y 76.524 to 81.900
-   56 to 61         307     ``core_clk``, ``ring_clk``                    1       yes      east, y 72.396 to 81.756
-   62, 63           306     ``core_clk``, ``ring_clk``                    1       no       east, as above
+   56 to 60         307     ``core_clk``, ``ring_clk``                    1       yes      east, y 72.396 to 81.756
+   61 to 63         306     ``core_clk``, ``ring_clk``                    1       no       east, as above
    ================ ======= ============================================= ======= ======== =====================================
 
-The chains hold 14,968 lane flops and 4,910 top flops, 19,878 in all. The
+The chains hold 14,984 lane flops and 4,909 top flops, 19,893 in all. The
 lane chains' ``scan_in`` pins run from x 5.052 + 101.952 k to
 9.804 + 101.952 k and their ``scan_out`` pins from x 97.500 + 101.952 k to
 102.252 + 101.952 k. The top chain's lockup latch sits between its
 rising-edge and falling-edge core flops, and the falling-edge core flops
 pass to the ring without one.
 
-In release 1.2 the scan shift simulation shifted a pattern through each of
-the strip's chains 48 to 63 on its final netlist and through the
-partition's 12 chains on its own final netlist in run 82, and through the
-44 chains of the partition, the strip and the ECO strip in the release run
-(run 86). Every chain passed, which needs the pattern back after as many
-shift cycles as its table gives flops (here, or section 11.2 for the ECO
-strip), and inverted where that table says. The strip's simulation takes
-the partitions as stubs. In release 1.0, run 37 shifted chains 48 to 63
-and all 16 passed. The partition's 12 chains were shifted on its final
-netlist of run 34 by the same check, through the target that commit
-1ea8583 added to the sign-off, after run 37 had ended and outside the
-numbered runs, and again in the release run (run 40). They returned the
-pattern after 312 cycles, and after 311 cycles inverted on chains 10 and
-11, and all 12 passed.
+In release 1.3 the scan shift simulation shifted a pattern through each of
+the strip's chains 48 to 63 on its final netlist in run 116. Every chain
+passed, which needs the pattern back after as many shift cycles as the
+table above gives flops, and inverted where that table says. The strip's simulation takes the
+partitions as stubs. The partition's 12 chains were shifted on its final
+netlist by the same check (``make shift-lane-final``) after its sign-off
+run 111 and before run 116, outside the numbered runs. They returned the
+pattern after 313 cycles inverted on chains 0 and 1, and after 312 cycles
+on chains 2 to 11, and all 12 passed. In release 1.2 the chains of the
+partition and the strip passed the same check in run 82, and those of
+all three configurations in the release run (run 86). Run 116 shifts
+the ECO strip's chains of release 1.3 after the ECO strip's own checks,
+and that result is not given here.
 
 The chain hops between clock domains were timed in ``shift`` at FF at
-each level alone and at the strip flat. In release 1.2 (run 82) every hop
-met setup and hold, with the least hold slack 4,944.6 ps, on the
-lane-to-core hops of ``u_lane1`` at the strip flat, and the least setup
-slack 780.2 ps, on the top's core-to-ring hops. In release 1.0 (run 37)
-every hop met setup and hold, with the least hold slack
-4,945.1 ps, on the lane-to-core hops of ``u_lane0`` at the strip flat, and
-the least setup slack 791.5 ps, on the top's core-to-ring hops.
+each level alone and at the strip flat. In release 1.3 (run 116) every hop
+met setup and hold, with the least hold slack 4,942.2 ps, on the
+lane-to-core hops of ``u_lane0`` at the strip flat, and the least setup
+slack 785.2 ps, on the top's core-to-ring hops. In release 1.2 (run 82)
+the least hold slack was 4,944.6 ps, on the lane-to-core hops of
+``u_lane1`` at the strip flat, and the least setup slack 780.2 ps, on the
+top's core-to-ring hops.
 
 In shift, ``test_mode`` and ``scan_enable`` are high, all six clock pins
 take one 100 MHz tester clock, and the tester holds every reset pin high
@@ -545,20 +550,24 @@ must drive ``scan_in`` within 2.5 ns after the clock edge and sample
 * The lane chains were shifted in the partition's netlist alone, and the
   strip's shift takes the partitions as stubs, so these runs did not shift
   a lane chain through the strip's south pins (section 8).
-* In both releases the DRC deck ran on a sample of windows, 36 of the
+* In every release the DRC deck ran on a sample of windows, 36 of the
   partition's 50 and 76 of the strip's 378 (runs 34 and 36 of release 1.0,
-  runs 79 and 80 of release 1.2), and 76 of the ECO strip's 378 in run 81.
+  79 and 80 of release 1.2, 111 and 112 of release 1.3), and 76 of the
+  ECO strip's 378 (runs 81 and 115).
   Markers of the rules that the kit's own blocks also break were not
   judged. The kit has no LVS deck, so the GDS of both levels was traced
   from metal to the cells' pins, with no device extracted.
-* Release 1.2 laid out the clock trees and hold repair again. On its
-  layouts the flow's extraction was compared with sign-off's in total
-  capacitance and resistance (run 102) and on one MAC path (run 100). The
-  slack differences of section 10.3 are release 1.0's and were not
-  measured on the layouts of release 1.2.
-* No item failed in the sign-off runs 79 to 81 and the own checks of run
-  82 of release 1.2, nor in its release run (runs 83 to 86). No item
-  failed in runs 34, 36 and 37 of release 1.0.
+* The flow's extraction was compared with sign-off's in total capacitance
+  and resistance (run 102) and on one MAC path (run 100) on the layouts of
+  release 1.2, and not on those of release 1.3. The slack differences of
+  section 10.3 are release 1.0's.
+* No item failed in the sign-off runs 111, 112 and 115 of release 1.3,
+  nor in the own checks and hand-off timing of the partition and the
+  strip in run 116. The ECO strip's first sign-off of release 1.3
+  (run 114) failed its levels item alone, which found no sign-off run of
+  the partition that had judged the partition's GDS, and run 115 signed
+  off the same layout again. No item failed in runs 79 to 86 of release
+  1.2.
 
 10. Hand-off views
 ==================
@@ -618,15 +627,16 @@ The hand-off SDC files need no helper. They are written by the router's
 three corners loaded, so that each budget stands as ``-clock CLOCK
 -reference_pin PIN``, where PIN is the register clock pin nearest the
 clock's mean arrival at every corner. In the hand-off constraints of
-release 1.2 (run 82) each pin stands within 0.1 ps of each corner's mean,
-except the ``ring_clk`` pins of the strip and the ECO strip, which stand
-up to 0.85 ps and 0.99 ps off, both at FF. On the layouts of release 1.0
-every pin stood within 0.3 ps (Run record: hand-off views timed on their
-own). A clock that reaches no register of the level (the lane clocks at
-the strip) keeps ``-clock CLOCK`` alone. ``set_driving_cell`` names the
-cell alone, which every corner's Liberty has. Each file holds plain SDC
-commands alone, with object queries as their only nested commands, and
-names no file. One file of a mode serves all three corners.
+release 1.3 (run 116) each pin stands within 0.2 ps of each corner's mean,
+the farthest being the ECO strip's ``core_clk`` pin at 0.18 ps off at SS
+and at FF. In those of release 1.2 (run 82) each pin stood within 0.1 ps,
+except the ``ring_clk`` pins of the strip and the ECO strip, which stood
+up to 0.85 ps and 0.99 ps off, both at FF. A clock that reaches no
+register of the level (the lane clocks at the strip) keeps
+``-clock CLOCK`` alone. ``set_driving_cell`` names the cell alone, which
+every corner's Liberty has. Each file holds plain SDC commands alone, with
+object queries as their only nested commands, and names no file. One
+file of a mode serves all three corners.
 
 10.2 Timing models
 ------------------
@@ -665,13 +675,16 @@ the kit's scan flops check SI whatever SE holds. The ``shift`` models
 differ in the reset arcs, which then pass the synchronizers' test bypass,
 and in the top's minimum period of ``core_clk``, which comes from the
 half-cycle SRAM paths under the tester clock's duty-cycle allowance. In
-the models of release 1.2 (run 82) the setup of ``laneN_rst_n`` to
-``core_clk`` differed by 57.9 ps at SS, and the top's minimum period was
-1,550 ps at SS in ``shift`` against 785 ps in ``func``, so a ``shift``
-model would fail a 941 ps clock. ``scan_enable`` and ``test_mode`` have no
-arc in either model, because both modes hold them by case analysis, so
-neither the models nor the strip's sign-off time a change of
-``scan_enable`` between shift and capture.
+the strip's models of release 1.3 (run 116) the reset arcs differed by
+up to 18.3 ps at SS (the setup of ``ring_rst_n`` to ``ring_clk``), and
+the top's minimum period was 1,575 ps at SS in ``shift`` against 811 ps
+in ``func``, so a ``shift`` model would fail a 941 ps clock. In those of
+release 1.2 (run 82) the setup of ``laneN_rst_n`` to ``core_clk``
+differed by 57.9 ps at SS, and the periods were 1,550 ps and 785 ps.
+``scan_enable`` and ``test_mode`` have no arc in either model, because
+both modes hold them by case analysis, so neither the models nor the
+strip's sign-off time a change of ``scan_enable`` between shift and
+capture.
 
 The models leave out path exceptions that name ``-to`` or ``-through``,
 which in these constraints are the clock-to-clock maximum delays and hold
@@ -704,13 +717,13 @@ The strip's own checks read the partition in ``shift`` as listed below.
    =================================== ====================================================
 
 In ``shift`` the strip's hand-off timing gave the same worst figures with
-either partition model, at every corner in release 1.2 (run 82) and to
-0.1 ps in release 1.0 (run 47). Flat timing reads both netlists with
+either partition model, at every corner in releases 1.3 (run 116) and
+1.2 (run 82). Flat timing reads both netlists with
 their extraction and covers what no model holds:
 
 * the partitions' inner paths with their clocks arriving through the
-  strip's tree, where the worst ``func`` slacks of both levels lay in
-  release 1.0 (run 37) and the worst hold lies in release 1.2 (run 82),
+  strip's tree, where the worst setup and hold of both levels lie in
+  release 1.3 (run 116),
 * the exceptions that name ``-to`` or ``-through``, the crossings' bounds
   and hold exceptions among them, which the models leave out and flat
   timing sets again for every lane clock,
@@ -733,7 +746,8 @@ partition and 5.6% more at the strip (5.8% at the ECO strip), with 1.4 to
 1.8% less resistance, as on those of release 1.0 (run 44). On release
 1.0's layouts it read up to 8.4 ps less setup and up to 1.6 ps more hold
 (run 44). The slacks were not timed on the flow's extraction of release
-1.2.
+1.2, and neither the totals nor the slacks were compared on the layouts
+of release 1.3.
 
 The ASAP7 kit has one set of extraction rules, which holds a single model,
 and has no per-corner rules. The three files of a level are identical byte
@@ -762,9 +776,9 @@ again on every call. A view that cannot be made must be given with its
 reason on make's command line or in ``scripts/handoff.mk``, as
 ``handoff_reason.LEVEL.VIEW=REASON``, and the manifest then lists the
 reason in its place. Any other view that is missing fails the target.
-In the release run of release 1.2 (run 86) every view was made, 27 for
-the partition, 27 for the strip and 21 for the ECO strip, which has three
-stage databases.
+In release 1.3 (run 116) every view was made, 27 for the partition, 27
+for the strip and 21 for the ECO strip, which has three stage databases,
+as in the release run of release 1.2 (run 86).
 
 10.6 Timing from the views alone
 --------------------------------
@@ -772,42 +786,42 @@ stage databases.
 ``make handoff-timing`` times each level in OpenSTA from its hand-off
 folder and the kit's Liberty alone, with the SRAM's Liberty and, at the
 strip, the partition's hand-off model. ``make handoff-timing-eco`` does
-the same for the ECO strip. In release 1.2 (run 82) every object of the
-constraints matched in all three configurations, and the worst setup and
-hold of every mode and corner came within 0.7 ps of the sign-off runs 79
-to 81. The release run timed the views of all three again and passed
-(run 86). Section 12.3 gives the ECO strip's figures of release 1.2. The
-worst slacks of the partition and the strip in run 82 are given below
-for each mode and corner, beside those of the sign-off runs 79 and 80 on
-the same layouts. The strip's rows read the partition's ``func`` model,
-as its sign-off does. Release 1.0's figures are in its run record (Run
-record: hand-off views timed on their own, run 47).
+the same for the ECO strip. In release 1.3 (run 116) every object of the
+constraints matched at the partition and the strip, and the worst slacks
+of every mode and corner came within 1.5 ps of the sign-off runs 111 and
+112. The worst slacks of the partition and the strip in run 116 are given
+below for each mode and corner, beside those of the sign-off runs on the
+same layouts. The strip's rows read the partition's ``func`` model, as
+its sign-off does.
 
-.. table:: worst slack from the hand-off views and in sign-off, release 1.2, run 82 (ps)
+.. table:: worst slack from the hand-off views and in sign-off, release 1.3, run 116 (ps)
 
    ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
    level      mode   corner setup    setup    hold     hold     output   output   output   output
                                                                 setup    setup    hold     hold
                             views    sign-off views    sign-off views    sign-off views    sign-off
    ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
-   fec_lane   func   SS     +83.9    +83.4    +9.7     +9.0     +112.4   +112.8   +47.2    +47.4
-   fec_lane   func   TT     +139.2   +139.0   +12.0    +11.8    +136.7   +136.9   +28.0    +28.2
-   fec_lane   func   FF     +170.3   +170.1   +7.8     +7.8     +150.6   +150.8   +17.2    +17.4
-   fec_lane   shift  SS     +306.2   +305.7   +9.7     +9.3     +7,132.3 +7,132.2 +47.2    +47.4
-   fec_lane   shift  TT     +371.2   +371.0   +12.0    +11.8    +7,175.1 +7,175.1 +28.0    +28.2
-   fec_lane   shift  FF     +405.9   +405.8   +7.8     +7.8     +7,200.2 +7,200.2 +17.2    +17.4
-   fec_rx     func   SS     +155.5   +155.5   +19.6    +19.6    +223.0   +223.8   +80.4    +80.1
-   fec_rx     func   TT     +218.5   +218.5   +16.9    +16.9    +308.0   +308.7   +52.2    +52.7
-   fec_rx     func   FF     +249.2   +249.2   +9.1     +9.1     +355.0   +355.7   +29.6    +29.1
-   fec_rx     shift  SS     +349.0   +349.0   +19.6    +19.6    +7,168.3 +7,168.6 +80.4    +80.1
-   fec_rx     shift  TT     +497.4   +497.4   +16.9    +16.9    +7,248.3 +7,247.7 +52.2    +52.7
-   fec_rx     shift  FF     +574.5   +574.5   +9.1     +9.1     +7,295.7 +7,295.2 +29.6    +29.1
+   fec_lane   func   SS     +87.1    +85.6    +11.9    +13.2    +112.0   +113.5   +44.4    +45.8
+   fec_lane   func   TT     +141.3   +140.6   +11.7    +11.6    +135.1   +135.8   +26.7    +27.8
+   fec_lane   func   FF     +172.6   +172.7   +5.4     +5.4     +148.1   +148.0   +17.1    +17.1
+   fec_lane   shift  SS     +242.3   +240.8   +11.9    +13.2    +7,126.6 +7,126.6 +44.4    +45.8
+   fec_lane   shift  TT     +325.9   +325.2   +11.7    +11.6    +7,171.6 +7,171.6 +26.7    +27.8
+   fec_lane   shift  FF     +372.2   +372.3   +5.4     +5.4     +7,198.0 +7,197.9 +17.1    +17.1
+   fec_rx     func   SS     +134.7   +134.7   +14.5    +14.5    +214.2   +214.9   +77.6    +77.4
+   fec_rx     func   TT     +195.8   +195.8   +14.5    +14.5    +300.4   +300.8   +52.3    +51.9
+   fec_rx     func   FF     +230.4   +230.4   +8.8     +8.8     +348.6   +348.9   +30.0    +29.7
+   fec_rx     shift  SS     +379.0   +379.0   +14.5    +14.5    +7,163.9 +7,164.3 +77.6    +77.4
+   fec_rx     shift  TT     +513.6   +513.6   +14.5    +14.5    +7,246.9 +7,247.4 +52.3    +51.9
+   fec_rx     shift  FF     +583.1   +583.1   +8.8     +8.8     +7,293.9 +7,294.3 +30.0    +29.7
    ========== ====== ====== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every difference in the table lies on a path that starts or ends at a
 port, whose budget counts from a reference pin. A hand-off file uses one
-pin at all three corners, where sign-off picks one a corner
-(section 10.1). In release 1.0 the differences reached 1.6 ps.
+pin at all three corners, chosen on the router's extraction, where
+sign-off picks one a corner on its own (section 10.1). The partition's
+port paths differ most at SS and least at FF. In release 1.2 (run 82)
+the worst setup and hold came within 0.7 ps of sign-off and the output
+figures within 1.0 ps.
 
 Two settings belong to the chip's session and not to the constraints. In
 ``shift``, OpenSTA takes the conditional arc of a clock gate whose SE is
@@ -927,13 +941,14 @@ partition's new timing models.
 ----------------
 
 The chain count, the lengths, the clocks in order, the lockup latches and
-the inversion of every chain are those of sections 8 and 11.2. The chains
-are stitched by location after global placement, as before, and each run
-of a chain (its flops of one clock and edge) keeps its members and its
-first and last flop. The order inside each run now comes from the clock
-tree stage, where ``flow/scan/reorder.tcl`` keeps the flops of one clock
-leaf together, nearest flop next, and goes from each leaf to the one whose
-hop loses least hold by an estimate from the early arrivals at FF, so
+the inversion of every chain are those of releases 1.0 and 1.1
+(section 11.2). The chains are stitched by location after global
+placement, as before, and each run of a chain (its flops of one clock
+and edge) keeps its members and its first and last flop. The order
+inside each run now comes from the clock tree stage, where
+``flow/scan/reorder.tcl`` keeps the flops of one clock leaf together,
+nearest flop next, and goes from each leaf to the one whose hop loses
+least hold by an estimate from the early arrivals at FF, so
 that few hops capture on a clock that arrives later than their launch
 clock. A chip's test program must take the order of a run from the
 hand-off netlist of release 1.2, not from an earlier release. The strip's
@@ -1016,3 +1031,133 @@ mean core arrival, the allowance of section 4 for the MAC's flops is
 19.0 ps at the strip and 18.2 ps at the ECO strip (run 100). Port budgets count from the
 mean clock arrivals at the registers, which the hand-off constraints of
 release 1.2 carry, so a chip must take those constraints with the views.
+
+13. Release 1.3
+===============
+
+Release 1.3 changes the RTL of the ring nodes alone. A lane node's
+``CONTROL`` now crosses to the lane clock through a request and
+acknowledge handshake that carries a held copy, and a read of a lane or
+core register while that domain's reset is asserted is answered RESET
+even with that domain's clock stopped (interface datasheet, sections 1
+and 6.4). The flow, its settings and the constraints are unchanged but
+for comments. All three configurations were laid out again from the new
+RTL by that flow, the partition and the strip from synthesis on. The
+release 1.1 ECO was then applied to the new strip by the same scripts,
+with its frozen table and cell bounds taken again from the new patch
+report, which adds 758 cells and removes 231. This section gives what
+differs for the chip (Run record: ring node crossings).
+
+13.1 Outline, pins and supply
+-----------------------------
+
+Ports, pin shapes, pin order, die and core, and the partition's outline
+and channels are those of earlier releases. The pins of the final
+layouts of runs 111 and 112 were compared with sections 2, 3, 6.1 and 8,
+and each edge's pins, layers, order, span and pitch, the south pins under
+the partition pins that they feed, the ring pin pairs, the lanes' places
+and channels and the 38 supply pairs agree with them. The ECO strip's
+frozen check found its ports, pins, pin order and outline unchanged
+against the new strip (run 115). Sections 2, 3, 5 and 6 hold as written,
+each figure with its release. The views of section 10 are new for all
+three configurations, and a chip must take them as a set, since the
+strip's tree was balanced against the partition's new timing models and
+the hand-off constraints name reference pins of the new layouts.
+
+13.2 Scan chains
+----------------
+
+The chains are stitched and ordered by the flow of release 1.2
+(section 12.2), on the new placement and clock trees. The partition's
+chains hold four flops more than in release 1.2 and the top's one flop
+fewer. Chains 12k and 12k + 1 now have an odd number of flops and
+deliver their data inverted, and chains 12k + 10 and 12k + 11 and chain
+61 of both strips have an even number and no longer do. A chip's test
+program must take the order of every chain and its inversion from the
+hand-off netlists of release 1.3. The chains of release 1.3 are listed
+below, from the stitch reports of the layouts of runs 111, 112 and 115.
+
+.. table:: scan chains of release 1.3
+
+   ================ ============ ======= ======= ======== ==========================================
+   chains           level        flops   lockups inverted clocks, in order
+   ================ ============ ======= ======= ======== ==========================================
+   12k, 12k + 1     fec_lane     313     2       yes      ``lanek_clk``, ``core_clk``, ``ring_clk``
+   12k + 2 to       fec_lane     312     2       no       ``lanek_clk``, ``core_clk``, ``ring_clk``
+   12k + 11
+   48 to 60         fec_rx       307     1       yes      ``core_clk``, ``ring_clk``
+   61 to 63         fec_rx       306     1       no       ``core_clk``, ``ring_clk``
+   48 to 60         fec_rx_eco   315     1       yes      ``core_clk``, ``ring_clk``
+   61 to 63         fec_rx_eco   314     1       no       ``core_clk``, ``ring_clk``
+   ================ ============ ======= ======= ======== ==========================================
+
+The pins of each chain are those of section 8. The chains hold 19,893
+flops at the strip and 20,021 at the ECO strip. The shift simulation
+passed every chain of the strip in run 116 and every chain of the
+partition before it (section 8).
+
+13.3 Hand-off views
+-------------------
+
+``make handoff`` wrote the views of all three configurations again in
+run 116, with the file names of sections 10.1 and 11.3, and made every
+view (section 10.5). ``make handoff-timing`` timed the partition and the
+strip from their views alone against their sign-off runs 111 and 112.
+Every object of the constraints matched, and the views came close to
+sign-off. At the strip the worst setup and hold of every mode and corner
+equalled sign-off's to 0.1 ps and the output figures came within 0.6 ps.
+At the partition all came within 1.5 ps, the largest on port paths at
+SS (section 10.6). The worst setup at SS and hold at FF from the views
+are given below beside sign-off. ``make handoff-timing-eco`` times the
+ECO strip's views in run 116 after the ECO strip's own checks, and its
+figures are not given here.
+
+.. table:: worst slack from the hand-off views beside sign-off, release 1.3, run 116 (ps)
+
+   ============ ====== ========== ========== ========== ==========
+   level        mode   setup, SS  setup, SS  hold, FF   hold, FF
+                       views      sign-off   views      sign-off
+   ============ ====== ========== ========== ========== ==========
+   fec_lane     func   +87.1      +85.6      +5.4       +5.4
+   fec_lane     shift  +242.3     +240.8     +5.4       +5.4
+   fec_rx       func   +134.7     +134.7     +8.8       +8.8
+   fec_rx       shift  +379.0     +379.0     +8.8       +8.8
+   ============ ====== ========== ========== ========== ==========
+
+The sign-off figures are those of runs 111 and 112.
+
+13.4 Timing and clocks
+----------------------
+
+The worst slacks and clock figures of release 1.3, from its sign-off runs
+111, 112 and 115 and the own checks of run 116, are given below beside
+those of release 1.2 (section 12.4). Hold is at FF in both modes.
+
+.. table:: figures of release 1.3 beside release 1.2
+
+   ==================================== ============= ============= ========
+   figure                               release 1.2   release 1.3   run
+   ==================================== ============= ============= ========
+   setup at SS, partition               +83.4 ps      +85.6 ps      111
+   hold at FF, partition                +7.8 ps       +5.4 ps       111
+   setup at SS, strip                   +155.5 ps     +134.7 ps     112
+   hold at FF, strip                    +9.1 ps       +8.8 ps       112
+   setup at SS, ECO strip               +145.0 ps     +117.3 ps     115
+   hold at FF, ECO strip                +7.8 ps       +6.9 ps       115
+   setup at SS, flat                    +116.7 ps     +116.0 ps     116
+   hold at FF, flat                     +7.8 ps       +8.1 ps       116
+   MAC port hold at FF, strip           +29.1 ps      +29.7 ps      112
+   MAC port hold at FF, ECO strip       +28.4 ps      +28.7 ps      115
+   lane clock insertion, skew           208.3, 21.1   205.9, 17.8   116
+                                        ps            ps
+   core clock insertion, skew           274.3, 25.6   280.6, 29.4   116
+                                        ps            ps
+   ==================================== ============= ============= ========
+
+The worst setup of the strip and of the ECO strip lies on paths into an
+SRAM's write data, so both figures are estimates (section 9). Every level
+keeps the hold margin of at least 5 ps at FF that release 1.2 set. The
+mean ring arrival at the strip's registers came 5.7 ps later at SS and
+the mean core arrival 0.9 ps earlier (section 4). Port budgets count from
+these means, which the hand-off constraints of release 1.3 carry, so a
+chip must take those constraints with the views.
