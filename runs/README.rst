@@ -112,6 +112,23 @@ something is in the file named in its row.
    100 fec_rx            mac hold 9090a4d   n/a      n/a      +10.7    n/a      n/a   n/a          mac_hold.rst
    101 all               ci       28a8f68   n/a      n/a      n/a      n/a      n/a   n/a          ci_time.rst
    102 all               measures 4bd67ef   n/a      n/a      n/a      n/a      n/a   n/a          layout_measures.rst
+   103 fec_rx            function none      n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   104 fec_rx            function a7b93ea   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   105 fec_lane          crossing 9de27fd   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   106 fec_lane          crossing 465bba5   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   107 fec_lane          sign-off 465bba5   +85.6    0        +5.4     0        0     2,522        ring_crossings.rst
+   108 fec_rx            sign-off 465bba5   +134.7   0        +8.8     0        0     3,424        ring_crossings.rst
+   109 fec_rx            function 932e140   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   110 all               function f7c9f59   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   111 fec_lane          sign-off f7c9f59   +85.6    0        +5.4     0        0     2,522        ring_crossings.rst
+   112 fec_rx            sign-off f7c9f59   +134.7   0        +8.8     0        0     3,424        ring_crossings.rst
+   113 fec_rx_eco        sign-off f7c9f59   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   114 fec_rx_eco        sign-off 3573e82   +117.3   0        +6.9     0        0     3,546        ring_crossings.rst
+   115 fec_rx_eco        sign-off 3573e82   +117.3   0        +6.9     0        0     3,546        ring_crossings.rst
+   116 all               checks   3573e82   +116.0   0        +8.1     n/a      n/a   n/a          ring_crossings.rst
+   117 all               measures 3573e82   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   118 all               layout   31d8ea2   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   119 all               ci       c4999c1   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -138,6 +155,18 @@ layouts, and run 102 sets the flow's extraction of them beside
 sign-off's. Ids 88 to 94 were given to runs at commits that never reached
 the repository. They have no rows, and the same runs were made again as
 runs 95 to 100 at the commits given.
+
+Runs 103 to 118 belong to release 1.3 (Run record: ring node crossings).
+Run 103 tested RTL that was never committed, the first try of the
+mend. Run 109 is the testbench of commit f7c9f59 on the RTL of commit
+932e140, and run 110 the same testbench on the new RTL at all three
+configurations. Runs 105 and 106 are the crossing check of the placed
+partition alone. Runs 107 and 108 are trial sign-off runs with the earlier
+testbench, and run 113 was stopped at its frozen check. Runs 111, 112 and
+115 are the sign-off runs of release 1.3, run 116 its own checks and
+hand-off views, run 117 the outline and cell counts of its final layouts,
+run 118 a fresh clone's rebuild of its three layouts, byte for byte, and
+run 119 CI on a fresh clone, with the ECO strip's own checks beside it.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks
