@@ -41,17 +41,51 @@ gives the output of each release run. The releases are listed below.
                    to the new strip
    1.2.1   5072162 records brought up to date, no RTL,       79 to 81  95 to 98,    those of runs 79 to 81, byte
                    constraint or layout change                         82.1 min     for byte
+   1.3     c4999c1 ring node crossings mended, all levels    111, 112, not made     new, rebuilt byte for byte
+                   laid out again, the 1.1 ECO applied to    115                    from a fresh clone (run 118)
+                   the new strip
    ======= ======= ========================================= ========= ============ ==============================
 
 Every release run ended with status 0 and SIGNOFF PASS at each
-configuration. Run times are at the Makefile's pinned eight threads. The
+configuration. Release 1.3 has no release run yet: its sign-off runs were
+made on a build folder that began empty, and a fresh clone rebuilt its
+layouts byte for byte, but no fresh clone has run the release command
+on it. Run times are at the Makefile's pinned eight threads. The
 release 1.2 run shared the machine with other runs for part of its time,
 and the release 1.2.1 run had it alone but for light scripts.
 Commit 5a0753f builds only in one ``make signoff`` from an empty
 ``build/``, because its ECO sources are removed as intermediate files and
 it has no rule for the strip's final netlist. Release 1.2 mended both.
 
-2. Release 1.2.1
+2. Release 1.3
+==============
+
+Release 1.3 is commit c4999c1. The commits after it change documents and
+records only, which neither ``make signoff`` nor ``make ci`` reads. It
+mends two crossings of the ring nodes, which release 1.2.1 carried
+unknown.
+
+* A read of a lane or core register while that domain's reset is asserted
+  and its clock is stopped got no answer, and the node then forwarded every
+  later request to it unanswered. Each read handshake's flag for a far side
+  in reset now asserts from the reset synchronizer's output with no far
+  clock edge, so the read is answered RESET in 7 ring cycles.
+* A lane node's ``CONTROL`` crossed to the lane clock as separately
+  synchronized bits, so a write that changes several bits of ``miss_limit``
+  could show the aligner for one lane cycle a limit lower than both values.
+  ``CONTROL`` now crosses through a request and acknowledge handshake that
+  carries a held copy, taken whole at one lane edge.
+
+The testbench's lane_reset and core_reset runs end with such reads, which
+the RTL of release 1.2.1 fails (run 109). Reset timing, ports, pins and
+registers are unchanged. The three configurations were laid out again
+from the new RTL by the unchanged flow, and the release 1.1 ECO was
+applied to the new strip with its frozen table and cell bounds taken again
+from its patch report. Sign-off passed at all three (runs 111, 112 and
+115) with the project's own checks and the hand-off views (run 116). The
+Run record: ring node crossings gives the runs.
+
+3. Release 1.2.1
 ================
 
 Release 1.2.1 is commit 5072162. The commit after it only writes that
@@ -100,7 +134,7 @@ hand-off reference pins taken on the router's extraction, the chip's
 requirements behind the exceptions inside one clock, and the elastic
 buffer's need and held skew, which no bench run reports.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 raises the hold margin at FF to at least 5 ps at every level,
@@ -192,7 +226,7 @@ Release 1.2 carried open:
 * the rows of the specification's sizes and margins that were never
   measured on the layouts.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 adds four read-only registers to the top node,
@@ -250,7 +284,7 @@ the interface datasheet does not bound how long reads are answered RESET
 after a reset, the release 1.1 hand-off views were not timed alone, and
 CI took 23 minutes against its aim of 20.
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
 Release 1.0.1 changes no RTL and no layout, and corrects the hand-off:
@@ -275,7 +309,7 @@ Release 1.0.1 carried open:
 * the rows of the specification's sizes and margins that were never
   measured on the layouts.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the first sign-off of both levels, with setup at SS of
