@@ -544,11 +544,13 @@ Each side of an elastic buffer sees the other side's reset through a reset
 synchronizer on its own side. A lane reset asserts the core side's
 synchronizer at once, so the core side stops using the synchronized write
 pointer before the write pointer returns to zero, and stays in reset until
-the write pointer is stable. A core reset
-does the same for the write side. While either side is in reset the buffer
-is empty and ``core_lane_up`` is low. On leaving reset the read side reloads
-its read pointer from the synchronized write pointer, so the two sides need
-not leave reset on matching edges. The deskew then hunts again before
+the write pointer is stable. A core reset reaches the write side through a
+two-stage synchronizer on the lane clock. While the read side clears, its
+read pointer follows the synchronized write pointer, so the buffer empties.
+While either side is in reset the buffer is empty and ``core_lane_up`` is
+low. On leaving reset the read side reloads its read pointer from the
+synchronized write pointer, so the two sides need not leave reset on
+matching edges. The deskew then hunts again before
 ``mac_spec_valid`` rises.
 
 A codeword that the deskew has started always completes with both beats. A
