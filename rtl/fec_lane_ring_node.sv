@@ -70,6 +70,7 @@ module fec_lane_ring_node
   logic        control_acknowledge_ring;
   logic        control_request_lane;
   logic        control_acknowledge;
+  logic        control_armed;
   logic [3:0]  lane_control;
 
   fec_ring_station u_station (
@@ -167,22 +168,22 @@ module fec_lane_ring_node
 
   // CONTROL crosses whole. The node copies the register into control_held
   // and flips control_request whenever the previous copy has been
-  // acknowledged, so the copy is refreshed one round after another. The lane
-  // side takes the held copy at the one edge at which the synchronized
-  // request differs from its acknowledge, and control_held changes only once
-  // that acknowledge has crossed back. A lane reset returns the lane's copy
-  // to the reset value until the next round.
-  assign control_next = (request_valid && request_write && (request_address == ADDR_CONTROL))
+  // acknowledged, so copies follow one another continuously, through a ring
+  // reset too: the request follows the inverse of the synchronized
+  // acknowledge, which is a flip when the handshake is idle and no change
+  // while a copy is crossing, and control_held changes only when idle. While
+  // the ring is in reset the copies carry the register's reset value. The
+  // lane side takes the held copy at the one edge at which the synchronized
+  // request differs from its acknowledge.
+  assign control_next = ring_srst ? 4'b0011
+                      : (request_valid && request_write && (request_address == ADDR_CONTROL))
                       ? {request_data[8], request_data[2:0]} : {hunt_hold, miss_limit};
   assign control_idle = (control_acknowledge_ring == control_request);
 
   always_ff @(posedge ring_clk) begin
-    if (ring_srst) begin
-      control_request <= 1'b0;
-      control_held    <= 4'b0011;
-    end else if (control_idle) begin
-      control_request <= !control_request;
-      control_held    <= control_next;
+    control_request <= !control_acknowledge_ring;
+    if (control_idle) begin
+      control_held <= control_next;
     end
   end
 
@@ -200,16 +201,26 @@ module fec_lane_ring_node
     .q   (control_request_lane)
   );
 
-  // The acknowledge follows the request through every reset, as in a read
-  // handshake
+  // A lane reset clears the acknowledge, which gives the handshake its
+  // first known state. At the first lane edge out of reset the acknowledge
+  // follows the request again without taking a copy, so the lane keeps the
+  // reset value 0x3 until the next flip of the request reaches it. The ring
+  // side changes control_held only once it has seen the acknowledge equal to
+  // the request, so a copy that the lane takes is never changing.
   always_ff @(posedge lane_clk) begin
-    control_acknowledge <= control_request_lane;
+    if (lane_rst) begin
+      control_acknowledge <= 1'b0;
+      control_armed       <= 1'b0;
+    end else begin
+      control_acknowledge <= control_request_lane;
+      control_armed       <= 1'b1;
+    end
   end
 
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       lane_control <= 4'b0011;
-    end else if (control_request_lane != control_acknowledge) begin
+    end else if (control_armed && (control_request_lane != control_acknowledge)) begin
       lane_control <= control_held;
     end
   end

@@ -78,7 +78,7 @@ reason = "request and acknowledge toggles of the CONTROL handshake, each through
 scheme = "qualified"
 from   = ["u_ring_node.control_held"]
 to     = ["u_ring_node.lane_control"]
-reason = "the held copy of CONTROL is taken whole at the one lane edge at which the synchronized request differs from its acknowledge, and changes only after that acknowledge has crossed back"
+reason = "the held copy of CONTROL is taken whole at the one lane edge at which the synchronized request differs from its acknowledge, and only from the second lane edge out of reset; it changes only when the synchronized acknowledge equals the request, in a ring reset too"
 
 # snapshot handshakes
 [[crossing]]
