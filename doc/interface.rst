@@ -20,7 +20,9 @@ The behaviour is that of the RTL frozen for release 1.0. Release 1.1 adds
 the top node's lane counters (section 6.4), and release 1.2 changes no RTL,
 port or pin. Release 1.3 carries a lane node's ``CONTROL`` to the lane
 clock whole (6.4) and answers a read of a domain in reset with RESET while
-that domain's clock is stopped (6.2). It changes no port, pin or register.
+that domain's clock is stopped (6.2). Release 1.4 keeps that copy running
+through a ring reset, so ``CONTROL``'s reset value reaches each lane while
+the reset lasts (6.4). Neither changes a port, pin or register.
 
 2. Code and data layout
 =======================
@@ -392,14 +394,17 @@ A lane node's ``CONTROL`` reaches the lane clock whole, at one ``lane_clk``
 edge, so ``miss_limit`` and ``hunt_hold`` are each seen old or new as a
 whole, never bit by bit. The node copies ``CONTROL`` into a held register
 and flips a request each time the previous copy has been acknowledged, so
-copies follow one another continuously. A write is in the next copy, made at
-edge E + p + 1 or, while the previous copy is still crossing, at most three
-ring cycles later (two at the nominal clocks). The lane takes the held copy
-at the one ``lane_clk`` edge at which the synchronized request differs from
-its acknowledge, and uses the new value from the fourth ``lane_clk`` edge
-after the copy's ring edge. A lane reset returns the lane's copy to the
-reset value 0x3 until the next copy arrives, at most about four ring cycles
-after the lane leaves reset.
+copies follow one another continuously, while the ring is in reset too. The
+held register changes only when the previous copy has been acknowledged. A
+write is in the next copy, made at edge E + p + 1 or, while the previous
+copy is still crossing, at most three ring cycles later (two at the nominal
+clocks). The lane takes the held copy at the one ``lane_clk`` edge at which
+the synchronized request differs from its acknowledge, and uses the new
+value from the fourth ``lane_clk`` edge after the copy's ring edge. While
+``ring_rst_n`` is low the copies carry the reset value 0x3, which reaches
+the lane with the same timing, counted from the first ring edge of the
+reset. A lane reset returns the lane's copy to 0x3 until the next copy
+arrives, at most about four ring cycles after the lane leaves reset.
 
 7. Resets
 =========
@@ -423,8 +428,9 @@ keeps delivering all four lanes while any reset is asserted.
                    top hunts again after the reset. Core reads get RESET.
    ``ring_rst_n``  ``ring_out_valid`` is low from the first rising ``ring_clk`` edge after ``ring_rst_n`` falls
                    (6.2). All nodes drop any request they hold and return ``CONTROL`` and ``SCRATCH`` to their
-                   reset values, which then reach the lane and core domains. Data streams are not affected
-                   beyond that.
+                   reset values, which then reach the lane and core domains while the reset lasts (6.4), so a
+                   lane that was held by ``hunt_hold`` hunts and relocks during the reset. Data streams are not
+                   affected beyond that.
    =============== =================================================================================================
 
 The table below gives the top's ``STATUS`` bits for lane N as a read

@@ -842,7 +842,10 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
                  ``CODEWORDS`` and every lane's ``EB_STATUS`` must read RESET in 7 ring cycles, while ring and
                  lane registers answer as usual. The top hunts again after the restart and release.
    ring_reset    The ring reset alone. Traffic continues, ``CONTROL`` and ``SCRATCH`` return to their reset
-                 values, and a request at the fourth ring edge after release is answered.
+                 values, and a request at the fourth ring edge after release is answered. Then six trials on
+                 lanes 0 to 3 in turn: ``hunt_hold`` stops the streams, the ring reset falls 120 to 470 ns
+                 later at six phases of the ``CONTROL`` handshake, and the lane must relock and the top
+                 deliver codewords again while ``ring_rst_n`` is low.
    registers     Every register of the five nodes, ``port_id`` in ``NODE_ID``, REFUSED, requests for another
                  port and to a busy node forwarded, counters against the traffic, ``bypass`` and ``hunt_hold``.
    overrun       Lanes 1% fast, far past the rate slack. Overflows are counted, deskew is lost and regained,
@@ -860,7 +863,9 @@ runs on the RTL and in gate-level simulation of the new netlists. Release
 1.3 adds the stopped-clock reads at the ends of the lane_reset and
 core_reset runs, in the testbench and in its release 1.1 patch, and keeps
 every earlier check. The RTL before release 1.3 answers none of these
-reads (run 109).
+reads (run 109). Release 1.4 adds the trials at the end of the ring_reset
+run, in the testbench and in the context of its release 1.1 patch. Three of
+the six fail on the RTL of release 1.3 (run 125).
 
 12.3 Further checks
 -------------------
@@ -913,15 +918,6 @@ Release 1.1 leaves two items open. No run reaches a lane counter's wrap at
 bound how long a read of a core or lane register is still answered RESET
 after its domain leaves reset, so a value sampled at the first core edge
 out of reset has not been seen (Run record: release 1.1 strip ECO).
-
-Release 1.3 leaves one case of the lane ``CONTROL`` handshake open. A ring
-reset returns a lane node's held copy to 0x3 at a ring edge, whatever the
-handshake's state. The lane takes a copy within four lane cycles of its
-request, less than one ring cycle, so with the lane clock running no ring
-reset can meet a copy being taken. A lane clock that stops in the middle of
-a copy while the lane is out of reset, and restarts at the ring edge of a
-ring reset, could take a mixed copy, which the next copy replaces about three
-ring cycles later. No simulation of the RTL can show it.
 
 Release 1.2 leaves these open as well:
 
