@@ -272,8 +272,9 @@ The cases of the second review are listed below. All six are fixed.
 4. Review of the ring node crossings
 ====================================
 
-Release 1.3 changes two crossings of the ring nodes. The cases that led to
-the change are listed below. Both are fixed.
+Release 1.3 changes two crossings of the ring nodes, and release 1.4 the
+``CONTROL`` handshake once more. The cases that led to the changes are
+listed below. All three are fixed.
 
 .. list-table:: ring node crossings
    :header-rows: 1
@@ -313,3 +314,21 @@ the change are listed below. Both are fixed.
      - The crossing check, which verifies the synchronized request and the
        qualified copy. No simulation of the RTL shows the race.
      - Run 106: crossings of the placed partition pass. Run 111: pass.
+   * - X3
+     - medium
+     - Lane k's ``CONTROL`` is written 0x103 (``hunt_hold``), and
+       ``ring_rst_n`` falls 100 to 500 ns later and stays low for several
+       lane periods. In some phases of the handshake the node started no
+       copy while the reset lasted, so the lane kept ``hunt_hold`` and the
+       top delivered nothing until the release. The same reset loaded the
+       held copy while a copy could be crossing.
+     - The request has no reset and takes the inverse of the synchronized
+       acknowledge, so copies run on through a ring reset and carry 0x3.
+       The held copy loads only when the handshake is idle. A lane reset
+       clears the acknowledge, and the lane takes no copy at its first
+       edge out of reset.
+     - Bench run ring_reset, six trials at six phases of the handshake,
+       and the crossing check.
+     - Run 125: three trials of six fail on the RTL of release 1.3. Run
+       126: pass. Runs 127 to 129, bench: pass at all three
+       configurations.

@@ -1163,3 +1163,123 @@ mean ring arrival at the strip's registers came 5.7 ps later at SS and
 the mean core arrival 0.9 ps earlier (section 4). Port budgets count from
 these means, which the hand-off constraints of release 1.3 carry, so a
 chip must take those constraints with the views.
+
+14. Release 1.4
+===============
+
+Release 1.4 changes the RTL of the lane node alone. Its ``CONTROL`` copies
+run on through a ring reset and carry the reset value, and the held copy
+changes only when no copy is crossing (interface datasheet, sections 6.4
+and 7). The flow, its settings and the constraints are unchanged. All
+three configurations were laid out again from the new RTL by that flow,
+and the release 1.1 ECO was applied to the new strip by the same scripts,
+with its frozen table taken again from the new patch report, which again
+adds 758 cells and removes 231. This section gives what differs for the
+chip (Run record: lane CONTROL through a ring reset).
+
+14.1 Outline, pins and supply
+-----------------------------
+
+Ports, pin shapes, pin order, die and core, and the partition's outline
+and channels are those of earlier releases. The outline, the band beside
+the SRAMs and the pin pitches of the final layouts were measured again in
+run 131 and equal those of release 1.2. The ECO strip's frozen check found
+its ports, pins, pin order and outline unchanged against the new strip
+(run 129). The views of section 10 are new for all three configurations,
+and a chip must take them as a set, since the strip's tree was balanced
+against the partition's new timing models and the hand-off constraints
+name reference pins of the new layouts.
+
+14.2 Scan chains
+----------------
+
+The chains are stitched and ordered by the flow of release 1.2 on the new
+placement and clock trees. The partition holds one flop more than in
+release 1.3, the lane node's ``control_armed``, so chain 12k + 2 now has
+an odd number of flops and delivers its data inverted. A chip's test
+program must take the order of every chain and its inversion from the
+hand-off netlists of release 1.4. The chains of release 1.4 are listed
+below, from the stitch reports of the layouts of runs 127 to 129.
+
+.. table:: scan chains of release 1.4
+
+   ================ ============ ======= ======= ======== ==========================================
+   chains           level        flops   lockups inverted clocks, in order
+   ================ ============ ======= ======= ======== ==========================================
+   12k to 12k + 2   fec_lane     313     2       yes      ``lanek_clk``, ``core_clk``, ``ring_clk``
+   12k + 3 to       fec_lane     312     2       no       ``lanek_clk``, ``core_clk``, ``ring_clk``
+   12k + 11
+   48 to 60         fec_rx       307     1       yes      ``core_clk``, ``ring_clk``
+   61 to 63         fec_rx       306     1       no       ``core_clk``, ``ring_clk``
+   48 to 60         fec_rx_eco   315     1       yes      ``core_clk``, ``ring_clk``
+   61 to 63         fec_rx_eco   314     1       no       ``core_clk``, ``ring_clk``
+   ================ ============ ======= ======= ======== ==========================================
+
+The pins of each chain are those of section 8. The chains hold 19,897
+flops at the strip and 20,025 at the ECO strip. The shift simulation
+passed every chain of the partition, the strip and the ECO strip in run
+130.
+
+14.3 Hand-off views
+-------------------
+
+``make handoff`` wrote the views of all three configurations again in
+run 130, with the file names of sections 10.1 and 11.3, and made every
+view (section 10.5). ``make handoff-timing`` timed the partition and the
+strip from their views alone against their sign-off runs 127 and 128, and
+``make handoff-timing-eco`` the ECO strip's against run 129. Every object
+of the constraints matched. At the strip every figure came within 0.8 ps
+of sign-off, at the partition within 1.7 ps, the largest on hold into
+scan inputs at SS, and at the ECO strip within 1.3 ps. The worst
+setup at SS and hold at FF from the views are given below beside
+sign-off.
+
+.. table:: worst slack from the hand-off views beside sign-off, release 1.4, run 130 (ps)
+
+   ============ ====== ========== ========== ========== ==========
+   level        mode   setup, SS  setup, SS  hold, FF   hold, FF
+                       views      sign-off   views      sign-off
+   ============ ====== ========== ========== ========== ==========
+   fec_lane     func   +73.5      +73.6      +8.0       +8.0
+   fec_lane     shift  +242.8     +242.9     +8.0       +8.0
+   fec_rx       func   +141.7     +141.7     +9.3       +9.3
+   fec_rx       shift  +350.6     +350.6     +9.3       +9.3
+   fec_rx_eco   func   +128.7     +128.7     +7.7       +7.7
+   fec_rx_eco   shift  +245.6     +245.6     +7.7       +7.7
+   ============ ====== ========== ========== ========== ==========
+
+The sign-off figures are those of runs 127 to 129.
+
+14.4 Timing and clocks
+----------------------
+
+The worst slacks and clock figures of release 1.4, from its sign-off runs
+127 to 129 and the own checks of run 130, are given below beside those of
+release 1.3 (section 13.4). Hold is at FF in both modes.
+
+.. table:: figures of release 1.4 beside release 1.3
+
+   ==================================== ============= ============= ========
+   figure                               release 1.3   release 1.4   run
+   ==================================== ============= ============= ========
+   setup at SS, partition               +85.6 ps      +73.6 ps      127
+   hold at FF, partition                +5.4 ps       +8.0 ps       127
+   setup at SS, strip                   +134.7 ps     +141.7 ps     128
+   hold at FF, strip                    +8.8 ps       +9.3 ps       128
+   setup at SS, ECO strip               +117.3 ps     +128.7 ps     129
+   hold at FF, ECO strip                +6.9 ps       +7.7 ps       129
+   setup at SS, flat                    +116.0 ps     +82.3 ps      130
+   hold at FF, flat                     +8.1 ps       +8.0 ps       130
+   MAC port hold at FF, strip           +29.7 ps      +25.5 ps      128
+   MAC port hold at FF, ECO strip       +28.7 ps      +24.8 ps      129
+   lane clock insertion, skew           205.9, 17.8   207.4, 15.9   130
+                                        ps            ps
+   core clock insertion, skew           280.6, 29.4   272.5, 28.5   130
+                                        ps            ps
+   ==================================== ============= ============= ========
+
+The worst setup of the partition now lies on the read side's clock gate
+enable (``u_eb_read.u_read_gate``), and that of the strip and of the ECO
+strip on paths into an SRAM's write data, so those two figures are
+estimates (section 9). Every level keeps the hold margin of at least 5 ps
+at FF that release 1.2 set.

@@ -44,20 +44,53 @@ gives the output of each release run. The releases are listed below.
    1.3     c4999c1 ring node crossings mended, all levels    111, 112, not made     new, rebuilt byte for byte
                    laid out again, the 1.1 ECO applied to    115                    from a fresh clone (run 118)
                    the new strip
+   1.4     eee74fa lane CONTROL copies run through a ring    127 to    132 to 135,  those of runs 127 to 129,
+                   reset, all levels laid out again, the     129       77.4 min     byte for byte
+                   1.1 ECO applied to the new strip
    ======= ======= ========================================= ========= ============ ==============================
 
 Every release run ended with status 0 and SIGNOFF PASS at each
-configuration. Release 1.3 has no release run yet: its sign-off runs were
+configuration. Release 1.3 has no release run: its sign-off runs were
 made on a build folder that began empty, and a fresh clone rebuilt its
-layouts byte for byte, but no fresh clone has run the release command
-on it. Run times are at the Makefile's pinned eight threads. The
+layouts byte for byte, but no fresh clone ran the release command on it.
+Run times are at the Makefile's pinned eight threads. The
 release 1.2 run shared the machine with other runs for part of its time,
 and the release 1.2.1 run had it alone but for light scripts.
 Commit 5a0753f builds only in one ``make signoff`` from an empty
 ``build/``, because its ECO sources are removed as intermediate files and
 it has no rule for the strip's final netlist. Release 1.2 mended both.
 
-2. Release 1.3
+2. Release 1.4
+==============
+
+Release 1.4 is commit eee74fa. It mends the lane node's ``CONTROL``
+handshake of release 1.3, which stopped while the ring was in reset.
+
+* A ring reset held low for a while could leave a lane using the
+  ``CONTROL`` that software had written before it, for as long as the
+  reset lasted, so a lane put on hold by ``hunt_hold`` stayed down until
+  the release. The node now keeps the copies running through a ring reset,
+  and they carry the reset value 0x3, which reaches every lane within the
+  timing of the interface datasheet, section 6.4.
+* The held copy changes only when the handshake is idle, also in a ring
+  reset, so no copy that a lane takes can be changing, with its clock
+  running or stopped. The open case of release 1.3 (a mixed copy after a
+  lane clock stopped in the middle of a copy) no longer exists.
+
+The ring_reset run of the testbench ends with six trials of the case at
+six phases of the handshake, three of which fail on the RTL of release 1.3
+(run 125). Reset timing, ports, pins and registers are unchanged. The three
+configurations were laid out again from the new RTL by the unchanged flow,
+and the release 1.1 ECO was applied to the new strip with its frozen table
+taken again from its patch report. No ECO or metal change on a routed
+database was made for this release. Sign-off passed at all three (runs
+127 to 129) with the project's own checks and the hand-off views (run
+130). A fresh clone of commit eee74fa ran the release command in 77.4
+minutes with status 0 and rebuilt the three final layouts byte for byte
+(runs 132 to 135). The Run record: lane CONTROL through a ring reset gives
+the runs.
+
+3. Release 1.3
 ==============
 
 Release 1.3 is commit c4999c1. The commits after it change documents and
@@ -85,7 +118,7 @@ from its patch report. Sign-off passed at all three (runs 111, 112 and
 115) with the project's own checks and the hand-off views (run 116). The
 Run record: ring node crossings gives the runs.
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
 Release 1.2.1 is commit 5072162. The commit after it only writes that
@@ -134,7 +167,7 @@ hand-off reference pins taken on the router's extraction, the chip's
 requirements behind the exceptions inside one clock, and the elastic
 buffer's need and held skew, which no bench run reports.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 raises the hold margin at FF to at least 5 ps at every level,
@@ -226,7 +259,7 @@ Release 1.2 carried open:
 * the rows of the specification's sizes and margins that were never
   measured on the layouts.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 adds four read-only registers to the top node,
@@ -284,7 +317,7 @@ the interface datasheet does not bound how long reads are answered RESET
 after a reset, the release 1.1 hand-off views were not timed alone, and
 CI took 23 minutes against its aim of 20.
 
-6. Release 1.0.1
+7. Release 1.0.1
 ================
 
 Release 1.0.1 changes no RTL and no layout, and corrects the hand-off:
@@ -309,7 +342,7 @@ Release 1.0.1 carried open:
 * the rows of the specification's sizes and margins that were never
   measured on the layouts.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the first sign-off of both levels, with setup at SS of

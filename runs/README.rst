@@ -129,6 +129,24 @@ something is in the file named in its row.
    117 all               measures 3573e82   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
    118 all               layout   31d8ea2   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
    119 all               ci       c4999c1   n/a      n/a      n/a      n/a      n/a   n/a          ring_crossings.rst
+   120 all               function 9f86d16   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   121 all               layout   9f86d16   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   122 fec_lane          sign-off a724779   +73.6    0        +8.0     0        0     2,527        control_reset.rst
+   123 fec_rx            sign-off a724779   +141.7   0        +9.3     0        0     3,372        control_reset.rst
+   124 fec_rx_eco        sign-off a724779   +128.7   0        +7.7     0        0     3,498        control_reset.rst
+   125 fec_rx            function 0ad0657   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   126 all               function 0ad0657   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   127 fec_lane          sign-off 0ad0657   +73.6    0        +8.0     0        0     2,527        control_reset.rst
+   128 fec_rx            sign-off 0ad0657   +141.7   0        +9.3     0        0     3,372        control_reset.rst
+   129 fec_rx_eco        sign-off 0ad0657   +128.7   0        +7.7     0        0     3,498        control_reset.rst
+   130 all               checks   5009e25   +82.3    0        +8.0     n/a      n/a   n/a          control_reset.rst
+   131 all               measures 5009e25   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   132 fec_lane          release  eee74fa   +73.6    0        +8.0     0        0     2,527        control_reset.rst
+   133 fec_rx            release  eee74fa   +141.7   0        +9.3     0        0     3,372        control_reset.rst
+   134 fec_rx_eco        release  eee74fa   +128.7   0        +7.7     0        0     3,498        control_reset.rst
+   135 all               checks   eee74fa   +82.3    0        +8.0     n/a      n/a   n/a          control_reset.rst
+   136 all               ci       eee74fa   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   137 all               layout   eee74fa   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -143,8 +161,9 @@ changes that were committed after it.
 
 The release runs from a clean checkout are 38 to 40 (release 1.0, commit
 3d4017c), 50 to 52 (release 1.0.1, commit 43194a9), 64 to 67 (release
-1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb) and 95 to
-98 (release 1.2.1, built from commit 9090a4d).
+1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb), 95 to 98
+(release 1.2.1, built from commit 9090a4d) and 132 to 135 (release 1.4,
+commit eee74fa). Release 1.3 has none.
 
 Runs 87 and 101 timed CI on fresh clones with no other run on the
 machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
@@ -167,6 +186,20 @@ testbench, and run 113 was stopped at its frozen check. Runs 111, 112 and
 hand-off views, run 117 the outline and cell counts of its final layouts,
 run 118 a fresh clone's rebuild of its three layouts, byte for byte, and
 run 119 CI on a fresh clone, with the ECO strip's own checks beside it.
+
+Runs 120 to 137 belong to release 1.4 (Run record: lane CONTROL through a
+ring reset). Run 120 is the earlier testbench on the new RTL with the
+four-state simulation, and run 121 the first layout of the new RTL. Runs
+122 to 124 are trial sign-off runs with the earlier testbench, whose strip
+run failed only the levels and record checks of a trial folder. Run 125
+is the testbench of commit 0ad0657 on the RTL of release 1.3 at the strip
+and the ECO strip, and run 126 the same testbench on the new RTL. Runs 127
+to 129 are the sign-off runs of release 1.4, run 130 its own checks and
+hand-off views, run 131 the outline and cell counts of its final layouts,
+and runs 132 to 135 its release run from a fresh clone. Runs 136 and 137
+were made on a replaced build machine: CI on a fresh clone, and a layout
+of all three configurations, byte for byte equal to those of runs 127 to
+129.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks
