@@ -87,7 +87,8 @@ database was made for this release. Sign-off passed at all three (runs
 127 to 129) with the project's own checks and the hand-off views (run
 130). A fresh clone of commit eee74fa ran the release command in 77.4
 minutes with status 0 and rebuilt the three final layouts byte for byte
-(runs 132 to 135). The Run record: lane CONTROL through a ring reset gives
+(runs 132 to 135), and again in 79.5 minutes on a replaced build machine
+(runs 138 to 141). The Run record: lane CONTROL through a ring reset gives
 the runs.
 
 3. Release 1.3

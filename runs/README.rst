@@ -147,6 +147,10 @@ something is in the file named in its row.
    135 all               checks   eee74fa   +82.3    0        +8.0     n/a      n/a   n/a          control_reset.rst
    136 all               ci       eee74fa   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
    137 all               layout   eee74fa   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   138 fec_lane          release  eee74fa   +73.6    0        +8.0     0        0     2,527        release.rst
+   139 fec_rx            release  eee74fa   +141.7   0        +9.3     0        0     3,372        release.rst
+   140 fec_rx_eco        release  eee74fa   +128.7   0        +7.7     0        0     3,498        release.rst
+   141 all               checks   eee74fa   +82.3    0        +8.0     n/a      n/a   n/a          release.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -162,8 +166,8 @@ changes that were committed after it.
 The release runs from a clean checkout are 38 to 40 (release 1.0, commit
 3d4017c), 50 to 52 (release 1.0.1, commit 43194a9), 64 to 67 (release
 1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb), 95 to 98
-(release 1.2.1, built from commit 9090a4d) and 132 to 135 (release 1.4,
-commit eee74fa). Release 1.3 has none.
+(release 1.2.1, built from commit 9090a4d), and 132 to 135 and 138 to
+141 (release 1.4, commit eee74fa). Release 1.3 has none.
 
 Runs 87 and 101 timed CI on fresh clones with no other run on the
 machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
@@ -199,7 +203,8 @@ hand-off views, run 131 the outline and cell counts of its final layouts,
 and runs 132 to 135 its release run from a fresh clone. Runs 136 and 137
 were made on a replaced build machine: CI on a fresh clone, and a layout
 of all three configurations, byte for byte equal to those of runs 127 to
-129.
+129. Runs 138 to 141 repeat the release run of commit eee74fa from a fresh
+clone on that machine.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks

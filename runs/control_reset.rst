@@ -130,8 +130,10 @@ locked limits beside it, ran ``make signoff SIGNOFF_ARGS=--release`` in
 configurations and every own check passed (runs 132 to 135). Its final
 DEFs equal those of runs 127 to 129 byte for byte (md5 e4a5adad, c0edce48
 and 7987fe0d). On a replaced build machine, the layout of commit eee74fa
-rebuilt the same three DEFs byte for byte (run 137), and CI on a fresh
-clone passed in 8.6 minutes (run 136).
+rebuilt the same three DEFs byte for byte (run 137), CI on a fresh clone
+passed in 8.6 minutes (run 136), and the release run of commit eee74fa
+from a fresh clone passed again in 79.5 minutes, with the same DEFs (runs
+138 to 141, Run record: releases).
 
 7. Not checked
 ==============

@@ -6,7 +6,86 @@
 Run record: releases
 ====================
 
-1. Release 1.2.1 (runs 95 to 98)
+1. Release 1.4 (runs 132 to 135 and 138 to 141)
+===============================================
+
+Release 1.4 is commit eee74fa. The commits after it change documents and
+records only. A fresh clone of it, with an empty ``build/`` and the
+locked limits beside it, ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+at the Makefile's pinned eight threads. That built the partition and the
+strip from synthesis to GDS and the ECO after them, signed off each with
+the release bars (run 132 for ``fec_lane``, run 133 for ``fec_rx``, run
+134 for the ECO strip), and ran the project's own checks, the shift of
+every chain, the hand-off views of all three and their timing alone (run
+135). It took 77.4 minutes and ended with status 0. Its log was not kept,
+because the build machine was replaced before it was copied. On the
+replaced machine a second fresh clone of the same commit ran the same
+command alone, as runs 138 to 141, in 79.5 minutes (4,771 s), again with
+status 0. Its result lines, without the sign-off command's per-check
+lines, are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_rx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_rx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.61% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 5.59% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   12 passed, 0 failed
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx/final.def
+   handoff: fec_rx 27 views, 0 missing with reasons
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_timing fec_lane: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 12 models
+   PASS handoff_compare fec_lane: 6 sessions set beside sign-off
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+   PASS flat_timing: setup and hold met in func and shift at slow, typical, fast
+   PASS scan_hops fec_lane fast
+   PASS scan_hops fec_rx fast
+   PASS scan_hops flat fast
+   PASS sram_half_cycle: every half-cycle path of the SRAMs met in func and shift at slow, typical, fast
+   PASS clock_tree_report: every lane and core clock within its insertion and skew targets
+   PASS hold_buffers fec_lane: 2.61% of cell area, budget 8.0%
+   PASS hold_buffers fec_rx: 5.39% of cell area, budget 10.0%
+   PASS vt_mix: SLVT at most 35% of cells at every level
+   PASS four_state: no control output unknown from the fourth edge after reset
+   16 passed, 0 failed
+   PASS handoff_parasitics fec_rx: sign-off extraction of build/fec_rx_eco/final.def
+   handoff: fec_rx 21 views, 0 missing with reasons
+   PASS handoff_parasitics fec_lane: sign-off extraction of build/fec_lane/final.def
+   handoff: fec_lane 27 views, 0 missing with reasons
+   PASS handoff_timing fec_rx: views load with every object matched, setup and hold met in func and shift at slow, typical, fast
+   PASS liberty_arcs: every scan_in and scan_out pin has arcs in the 6 models
+   PASS handoff_compare fec_rx: 9 sessions set beside sign-off
+
+The final DEFs of all three configurations from both release runs are the
+same files, byte for byte, as those of the sign-off runs 127 to 129 (DEF
+md5 e4a5adad, c0edce48 and 7987fe0d). Setup at SS and hold at FF in the
+three sign-off reports of runs 138 to 140 equal those of runs 127 to 129
+(+73.6, +141.7 and +128.7 ps, and +8.0, +9.3 and +7.7 ps), and flat timing
+in run 141 gave +82.3 ps of setup at SS as in run 130.
+
+The release carries the weaknesses that the README lists.
+
+2. Release 1.2.1 (runs 95 to 98)
 ================================
 
 Release 1.2.1 is commit 5072162. The commit after it only writes that
@@ -103,7 +182,7 @@ counted, and the difference in time was not traced.
 
 The release carries the weaknesses that the README lists.
 
-2. Release 1.2 (runs 83 to 86)
+3. Release 1.2 (runs 83 to 86)
 ==============================
 
 Release 1.2 is commit 9294feb. It lays out the partition
@@ -184,7 +263,7 @@ length of RESET answers after a reset that the interface datasheet leaves
 open, the locked testbench's two failures at an 800 ps core period, and
 CI's time beside the release run over its 20-minute aim.
 
-3. Release 1.1 (runs 64 to 67)
+4. Release 1.1 (runs 64 to 67)
 ==============================
 
 Release 1.1 is commit 5a0753f. It adds the four lane
@@ -261,7 +340,7 @@ that no run reaches, the length of RESET answers after a reset that the
 interface datasheet leaves open, release 1.1's hand-off views not timed
 alone, and CI over its 20-minute aim.
 
-4. Release 1.0.1 (runs 50 to 52)
+5. Release 1.0.1 (runs 50 to 52)
 ================================
 
 Release 1.0.1 is commit 43194a9. It changes no RTL and
@@ -327,7 +406,7 @@ Runs 41 to 43 signed off the layouts of release 1.0 again, with the
 project's own checks, at the start of this release's work. Their figures
 equal those of runs 38 to 40, and the final DEFs were the same files.
 
-5. Release 1.0 (runs 38 to 40)
+6. Release 1.0 (runs 38 to 40)
 ==============================
 
 Release 1.0 is commit 3d4017c. A fresh clone of that
