@@ -830,7 +830,8 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
    skew_over     12 ns of skew, past what the buffers hold. The top never runs, ``DESKEW_TIMEOUTS`` counts,
                  and no wrong beat is delivered.
    relock        Corrupted markers on one lane: the lock is lost and counted, the lane relocks when they
-                 return, and traffic resumes. ``miss_limit`` 2 and 0 are exercised.
+                 return, and traffic resumes. ``miss_limit`` 2 and 0 are exercised, and lanes 0 and 2 miss
+                 two markers in a row at the reset value 3 and stay locked.
    lane_reset    One lane reset alone in mid-traffic. Its lane and buffer registers read RESET meanwhile, a
                  ring read in the first cycle after release is answered, and a cut codeword is flagged. Then
                  lane 2's clock stops low, its reset falls 1 ns later, and its lane and buffer registers must
@@ -845,7 +846,8 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
                  values, and a request at the fourth ring edge after release is answered. Then six trials on
                  lanes 0 to 3 in turn: ``hunt_hold`` stops the streams, the ring reset falls 120 to 470 ns
                  later at six phases of the ``CONTROL`` handshake, and the lane must relock and the top
-                 deliver codewords again while ``ring_rst_n`` is low.
+                 deliver codewords again while ``ring_rst_n`` is low. Last, ``miss_limit`` 1 is written to
+                 lanes 0 and 2, and both miss two markers in a row inside a ring reset and stay locked.
    registers     Every register of the five nodes, ``port_id`` in ``NODE_ID``, REFUSED, requests for another
                  port and to a busy node forwarded, counters against the traffic, ``bypass`` and ``hunt_hold``.
    overrun       Lanes 1% fast, far past the rate slack. Overflows are counted, deskew is lost and regained,

@@ -151,6 +151,9 @@ something is in the file named in its row.
    139 fec_rx            release  eee74fa   +141.7   0        +9.3     0        0     3,372        release.rst
    140 fec_rx_eco        release  eee74fa   +128.7   0        +7.7     0        0     3,498        release.rst
    141 all               checks   eee74fa   +82.3    0        +8.0     n/a      n/a   n/a          release.rst
+   142 all               ci       f42fb02   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   143 all               function b4bbb9f   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   144 all               ci       b4bbb9f   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -205,6 +208,10 @@ were made on a replaced build machine: CI on a fresh clone, and a layout
 of all three configurations, byte for byte equal to those of runs 127 to
 129. Runs 138 to 141 repeat the release run of commit eee74fa from a fresh
 clone on that machine.
+Run 142 is CI on a fresh clone of commit f42fb02, which changes records
+only. Run 143 is the bench, coverage and mutant checks and the netlist
+simulations of all three configurations with the testbench of commit
+b4bbb9f, and run 144 CI on a fresh clone of that commit.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks

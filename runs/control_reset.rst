@@ -135,11 +135,53 @@ passed in 8.6 minutes (run 136), and the release run of commit eee74fa
 from a fresh clone passed again in 79.5 minutes, with the same DEFs (runs
 138 to 141, Run record: releases).
 
-7. Not checked
+7. Testbench after the release
+==============================
+
+The mutation runs of release 1.4 left two survivors in the new logic: in
+the strip's all-modules draw, bit 0 of lane 2's ``control_next`` held at
+0, and in the partition's control draw, ``control_idle`` compared against
+the inverted ``control_request``. Commit b4bbb9f adds two checks for the
+first. In the relock run, lanes 0 and 2 miss two markers in a row at the
+reset value of ``miss_limit`` and must stay locked. The ring_reset run
+ends with ``miss_limit`` 1 written to lanes 0 and 2, which must then stay
+locked through two missed markers inside a ring reset. The release 1.1
+patch of the testbench adds the same lines as before. Run 143 made the
+bench, coverage and mutant checks and the netlist simulations of all
+three configurations on it, and all passed. The mutant is now caught by
+the relock run:
+
+.. code-block:: text
+
+   1,all,caught,test=relock,"rtl/fec_lane_ring_node.sv:186: u_lane2.u_ring_node.control_next[0] stuck at 0 ..."
+   BENCH ERROR at 6048.600 ns: top STATUS reads 00000010, expected 00000050 under mask 000000f1
+   BENCH ERROR at 6118.600 ns: lane 2 LOCK_LOSSES reads 00000001, expected 00000000 under mask ffffffff
+
+.. table:: mutants caught, before and after commit b4bbb9f
+
+   ============================ ============ ============
+   draw                         release 1.4  b4bbb9f
+   ============================ ============ ============
+   partition, all modules       28 of 30     28 of 30
+   partition, control logic     17 of 20     17 of 20
+   strip, all modules           29 of 30     30 of 30
+   strip, control logic         19 of 20     19 of 20
+   ECO strip, all modules       29 of 30     30 of 30
+   ECO strip, control logic     19 of 20     19 of 20
+   ============================ ============ ============
+
+The twelve runs took 25.9 s of simulation at the strip with other runs
+beside them, and 18.6 s at the ECO strip alone. CI on a fresh clone of
+commit b4bbb9f passed in 13.5 minutes (run 144).
+
+8. Not checked
 ==============
 
 The trials run at the nominal clocks only, at six phases of the
 handshake, and see the handshake only through the lane's lock. The time
 that the reset value takes to reach the lane is not measured against the
-bound of the interface datasheet, section 6.4. Two mutants of the new
-logic survive the testbench (the README lists them).
+bound of the interface datasheet, section 6.4. The second survivor still
+stands. With it, the held copy loads on the two edges while a copy is
+crossing, so a write that lands on the idle edge goes out one copy late,
+about 15 ns at nominal clocks. No run measures that latency, and no test
+for it was written.

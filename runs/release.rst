@@ -10,7 +10,7 @@ Run record: releases
 ===============================================
 
 Release 1.4 is commit eee74fa. The commits after it change documents and
-records only. A fresh clone of it, with an empty ``build/`` and the
+records, and commit b4bbb9f adds checks to the testbench only. A fresh clone of it, with an empty ``build/`` and the
 locked limits beside it, ran
 
 .. code-block:: text
