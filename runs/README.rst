@@ -208,8 +208,8 @@ were made on a replaced build machine: CI on a fresh clone, and a layout
 of all three configurations, byte for byte equal to those of runs 127 to
 129. Runs 138 to 141 repeat the release run of commit eee74fa from a fresh
 clone on that machine.
-Run 142 is CI on a fresh clone of commit f42fb02, which changes records
-only. Run 143 is the bench, coverage and mutant checks and the netlist
+Run 142 is CI on a fresh clone of commit f42fb02, which never reached the
+repository and differs from commit 0114e60 in records only. Run 143 is the bench, coverage and mutant checks and the netlist
 simulations of all three configurations with the testbench of commit
 b4bbb9f, and run 144 CI on a fresh clone of that commit.
 
