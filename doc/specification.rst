@@ -836,7 +836,9 @@ speculative copy by exactly 9 core cycles, and ends with a watchdog.
                  ring read in the first cycle after release is answered, and a cut codeword is flagged. Then
                  lane 2's clock stops low, its reset falls 1 ns later, and its lane and buffer registers must
                  read RESET in 7 ring cycles while ``NODE_ID`` answers in 6. The lane relocks after the clock
-                 restarts and the reset is released.
+                 restarts and the reset is released. Last, all four lanes are reset in traffic and released so
+                 that the third rising edge after release presents a marker, which no lane may take: each must
+                 read its offset and no lock 100 edges after the next marker, and lock one lane period later.
    core_reset    The core reset alone in mid-traffic. Both streams are invalid from the first core edge, the
                  counters clear, core reads get RESET, and traffic resumes after a new deskew. Then
                  ``core_clk`` stops low, ``core_rst_n`` falls 1 ns later, and the top's ``STATUS`` and

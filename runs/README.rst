@@ -154,6 +154,14 @@ something is in the file named in its row.
    142 all               ci       f42fb02   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
    143 all               function b4bbb9f   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
    144 all               ci       b4bbb9f   n/a      n/a      n/a      n/a      n/a   n/a          control_reset.rst
+   145 all               layout   856408d   n/a      n/a      n/a      n/a      n/a   n/a          lane_reset_word.rst
+   146 fec_rx            function ad853a4   n/a      n/a      n/a      n/a      n/a   n/a          lane_reset_word.rst
+   147 all               ci       ad853a4   n/a      n/a      n/a      n/a      n/a   n/a          lane_reset_word.rst
+   148 fec_lane          release  ad853a4   +73.6    0        +8.0     0        0     2,527        lane_reset_word.rst
+   149 fec_rx            release  ad853a4   +141.7   0        +9.3     0        0     3,372        lane_reset_word.rst
+   150 fec_rx_eco        release  ad853a4   +128.7   0        +7.7     0        0     3,498        lane_reset_word.rst
+   151 all               checks   ad853a4   +82.3    0        +8.0     n/a      n/a   n/a          lane_reset_word.rst
+   152 all               ci       ad853a4   n/a      n/a      n/a      n/a      n/a   n/a          lane_reset_word.rst
    === ================= ======== ========= ======== ======== ======== ======== ===== ============ =====================
 
 Areas are standard-cell area without the SRAMs and partitions. Synthesis
@@ -170,7 +178,8 @@ The release runs from a clean checkout are 38 to 40 (release 1.0, commit
 3d4017c), 50 to 52 (release 1.0.1, commit 43194a9), 64 to 67 (release
 1.1, commit 5a0753f), 83 to 86 (release 1.2, commit 9294feb), 95 to 98
 (release 1.2.1, built from commit 9090a4d), and 132 to 135 and 138 to
-141 (release 1.4, commit eee74fa). Release 1.3 has none.
+141 (release 1.4, commit eee74fa). Release 1.3 has none. Runs 148 to 151
+ran the release command on commit ad853a4, which is no release.
 
 Runs 87 and 101 timed CI on fresh clones with no other run on the
 machine. Run 100 reads the worst MAC port of the release 1.2 strip as the
@@ -212,6 +221,16 @@ Run 142 is CI on a fresh clone of commit f42fb02, which never reached the
 repository and differs from commit 0114e60 in records only. Run 143 is the bench, coverage and mutant checks and the netlist
 simulations of all three configurations with the testbench of commit
 b4bbb9f, and run 144 CI on a fresh clone of that commit.
+
+Runs 145 to 147 belong to the check of the first lane word after a lane
+reset (Run record: first lane word after a lane reset). Run 145 laid out
+all three configurations of commit 856408d on the build machine, byte for
+byte equal to those of runs 127 to 129. Run 146 is the lane_reset run of
+commit ad853a4's testbench on the RTL and on a copy of the aligner whose
+``capture_valid`` loses its reset, and the other eleven runs on the RTL.
+Run 147 is CI on a fresh clone of commit ad853a4, with the release run
+of runs 148 to 151 beside it, and run 152 CI on another fresh clone with
+no other run on the machine.
 
 Runs 41 and 42 signed off the layouts of release 1.0 again while the
 testbench was being changed in the working tree, so their function checks
